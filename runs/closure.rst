@@ -70,12 +70,32 @@ verdict lines in ``runs/third_pass_signoff.txt``, the own measurements in
 ``runs/third_pass_own.txt``. ``runs/third_pass_route.png`` shows the routed
 cells by unit.
 
+Clean-checkout run
+------------------
+
+``make signoff`` ran from a fresh clone of commit 80e532a into an empty
+build folder at NUM_CORES=12 (run clean-signoff, 63 minutes): synthesis,
+floorplan, placement, the clock tree, routing, fill and the GDS, then the
+whole ``signoff run signoff/iqc.toml -j 12`` and the project's own scripts.
+It ended in SIGNOFF PASS (28 passed; lock, frozen, antenna, rebuilt,
+levels and faults not applicable) and all own scripts passed. Lock had
+nothing to compare in the clone, since no locked limits stand beside it;
+``signoff run signoff/iqc.toml --only lock`` in the working checkout at the
+same commit passed. Every figure equals the third pass's: setup +5.8 ps at
+SS, hold +10.2 ps at FF, clock-pin slew 52.2 ps, IR 1.96% worst rail,
+power 101.2 mW, 65,130 routed cells, insertion 299.7 ps and skew 42.9 ps.
+The routed database, its DEF and the final netlist are byte-identical to
+the third pass's; the SPEF differs only in its date line and the GDS in
+1,260 bytes of equal size (time stamps; not decoded further). The excerpt
+is ``runs/clean_checkout_signoff.txt``.
+
 Not checked in full
 -------------------
 
 * The DRC deck ran on 40 of the die's 200 windows, which the command draws;
-  another draw (``--seed``) was not run. 34,813 markers of 18 rules that
-  stock blocks break too are not judged.
+  another draw (``--seed``) was not run. 34,786 markers of rules that
+  stock blocks break too are not judged (third pass and clean-checkout
+  run alike).
 * IR drop is static, with the macros at their Liberty power plus 2.5 mW
   each (8.0 mW), which is more than the specification's 2.5 mW in all.
 * Setup at SS has 5.8 ps to spare, and 5,944 hold buffers stand in the

@@ -11,3 +11,4 @@ cts-2,06538a9,clock tree,-1.4,,11.6,,,,,flow constraints (scan_en free); trunk f
 second-pass,06538a9,sign-off,-8.4,-10.0,10.1,0,2,8463.8,65124,whole sign-off run; insertion 299.9 ps and skew 42.8 ps (own); IR 1.87% and 1.96%; M6.W.3 2 markers on the trunk
 cts-3,17cfd78,clock tree,9.3,,11.6,,,,,flow constraints; setup repaired with 10 ps to spare
 third-pass,17cfd78,sign-off,5.8,0.0,10.2,0,0,8464.6,65130,whole sign-off run SIGNOFF PASS; insertion 299.7 ps and skew 42.9 ps (own); IR 1.87% and 1.96%; clock-pin slew 52.2 ps at TT
+clean-signoff,80e532a,sign-off,5.8,0.0,10.2,0,0,8464.6,65130,make signoff from a clean checkout: whole flow and whole sign-off run SIGNOFF PASS and own scripts pass; figures equal third-pass; routed database byte-identical

@@ -17,31 +17,35 @@ the FFT in the west and centre, the pairing and weight loop in the east.
 
 ## Status
 
-The design is **signed off**: the whole sign-off run on the third full pass
-(run third-pass, commit 17cfd78, `runs/closure.rst`) ended in SIGNOFF PASS
-with nothing on the open-items list, and the project's own scripts passed on
-the same layout. The RTL is frozen at commit a0d4b8f. At the 52% starting
-utilization its outline is 190.08 um by 95.04 um (18,065.2 um2), with a core
-of 185.76 um by 90.72 um, ready to join the locked limits. The
-leakage-recovery ECO (`iqc_eco`) has not been started.
+The design is **signed off**: `make signoff` from a clean checkout of commit
+80e532a (run clean-signoff, `runs/clean_checkout_signoff.txt`) rebuilt the
+whole flow into an empty build folder and ended the whole sign-off run in
+SIGNOFF PASS with nothing on the open-items list, and the project's own
+scripts passed on the same layout. Its figures and its routed database equal
+those of the third full pass (run third-pass, commit 17cfd78,
+`runs/closure.rst`), whose paths and picture are in `runs/`. The RTL is
+frozen at commit a0d4b8f. At the 52% starting utilization its outline is
+190.08 um by 95.04 um (18,065.2 um2), with a core of 185.76 um by 90.72 um,
+ready to join the locked limits. The leakage-recovery ECO (`iqc_eco`) has
+not been started.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Throughput | 32 cycles a block | 32.00 | third-pass, 17cfd78 | met |
-| Testbench, coverage, mutants | sign-off bars | pass; 99.4% lines, 99.0% branches; 30 of 30 and 20 of 20 | third-pass, 17cfd78 | met |
-| Compute clock setup at SS | 1.0 GHz, WNS >= 0 | +5.8 ps | third-pass, 17cfd78 | met |
-| Hold at SS, TT, FF | >= 0 | +10.2 ps worst (FF) | third-pass, 17cfd78 | met |
-| Fabric clock and scan shift | 250 MHz, 100 MHz | met in func and shift | third-pass, 17cfd78 | met |
-| Port budgets and port-register skew | as specified | pass, 9.0 ps worst at SS | third-pass, 17cfd78 | met |
-| Starting utilization | 52% of the area left by macros and halos | 52.00% | third-pass, own measurement | met |
-| Insertion delay at SS | at most 350 ps | 299.7 ps | third-pass, own measurement | met |
-| Skew at SS | at most 80 ps | 42.9 ps | third-pass, own measurement | met |
-| Clock-pin slew at TT | at most 60 ps | 52.2 ps | third-pass, 17cfd78 | met |
-| Static IR drop | 3% per rail | 1.87% VDD, 1.96% VSS | third-pass, 17cfd78 | met |
-| DRC, LVS | no class beyond a stock block's; LVS clean | no judged marker on 40 of 200 windows; LVS pass | third-pass, 17cfd78 | met |
-| SLVT share | at most 25% | 0.2% | third-pass, own measurement | met |
-| RVT share after leakage recovery | at least 35% | 68.4% before any ECO | third-pass, own measurement | ECO not run |
-| Cells | about 52,000 planned | 59,518 synthesis, 65,130 routed | third-pass, 17cfd78 | size corrected in the specification |
+| Throughput | 32 cycles a block | 32.00 | clean-signoff, 80e532a | met |
+| Testbench, coverage, mutants | sign-off bars | pass; 99.4% lines, 99.0% branches; 30 of 30 and 20 of 20 | clean-signoff, 80e532a | met |
+| Compute clock setup at SS | 1.0 GHz, WNS >= 0 | +5.8 ps | clean-signoff, 80e532a | met |
+| Hold at SS, TT, FF | >= 0 | +10.2 ps worst (FF) | clean-signoff, 80e532a | met |
+| Fabric clock and scan shift | 250 MHz, 100 MHz | met in func and shift | clean-signoff, 80e532a | met |
+| Port budgets and port-register skew | as specified | pass; clk 9.0 ps at SS, 9.3 ps worst (FF), limit 50 ps | clean-signoff, 80e532a | met |
+| Starting utilization | 52% of the area left by macros and halos | 52.00% | clean-signoff, own measurement | met |
+| Insertion delay at SS | at most 350 ps | 299.7 ps | clean-signoff, own measurement | met |
+| Skew at SS | at most 80 ps | 42.9 ps | clean-signoff, own measurement | met |
+| Clock-pin slew at TT | at most 60 ps | 52.2 ps | clean-signoff, 80e532a | met |
+| Static IR drop | 3% per rail | 1.87% VDD, 1.96% VSS | clean-signoff, 80e532a | met |
+| DRC, LVS | no class beyond a stock block's; LVS clean | no judged marker on 40 of 200 windows; LVS pass | clean-signoff, 80e532a | met |
+| SLVT share | at most 25% | 0.2% | clean-signoff, own measurement | met |
+| RVT share after leakage recovery | at least 35% | 68.4% before any ECO | clean-signoff, own measurement | ECO not run |
+| Cells | about 52,000 planned | 59,518 synthesis, 65,130 routed | clean-signoff, 80e532a | size corrected in the specification |
 
 Limits of these figures, as the sign-off command and our scripts state them:
 the DRC deck runs on 40 of the die's 200 windows, drawn by the command, and
@@ -51,14 +55,12 @@ their typical timing view with a doubled derate. Setup at SS has 5.8 ps to
 spare.
 
 Figures name their run in `runs/runs.csv`, and `runs/signoff.csv` holds the
-recorded figures of the third pass. `runs/trial_netlist.rst`,
+figures recorded on the third pass. `runs/trial_netlist.rst`,
 `runs/first_pass.rst` and `runs/closure.rst` record the deciding runs. The
 design is flat, so the specification's flat timing across a hierarchy does
-not apply. The third pass was built in the working build folder, where
-each stage reran from the committed files when the content of its inputs
-changed (synthesis onward for the second pass, the clock tree onward for the
-third), and the whole sign-off run and our scripts were run on it directly.
-`make signoff` from a clean checkout has not been run on this commit.
+not apply. In the clean clone the lock check had no locked limits beside it
+to compare and reads not applicable; run in the working checkout at the same
+commit, it passed.
 
 ## Use
 
