@@ -50,7 +50,7 @@ ifeq ($(ROUTE_STAMP),)
 $(error The stage stamps could not be computed)
 endif
 
-.PHONY: synth floorplan place cts route gds signoff ci ci-flow coefficients model
+.PHONY: synth floorplan place cts route gds signoff ci ci-flow own-faults coefficients model
 
 count_cells = IQC_ODB=$(1) IQC_REPORT=$(2) openroad -exit -no_splash scripts/flow_cells.tcl && cat $(2)
 
@@ -146,10 +146,14 @@ signoff: $(RESULTS)/6_final.gds $(REPORTS)/route_timing.txt $(REPORTS)/route.png
 
 # CI
 # The whole landing check: sign-off's function checks, the flow through
-# global placement with its own checks, the early sign-off run and the
-# floorplan check.
+# global placement with its own checks, the early sign-off run, the
+# floorplan check, and the own scripts' bad inputs (scripts/own_faults.sh).
 ci:
 	bash scripts/ci.sh
+
+# Each own script on its bad inputs: every case must fail, naming its item.
+own-faults: $(RESULTS)/3_3_place_gp.odb
+	IQC_PLACED_ODB=$(RESULTS)/3_3_place_gp.odb bash scripts/own_faults.sh xcheck scan measure
 
 # Through global placement, then the checks that stop a landing.
 ci-flow: $(RESULTS)/3_3_place_gp.odb

@@ -89,6 +89,14 @@ the third pass's; the SPEF differs only in its date line and the GDS in
 1,260 bytes of equal size (time stamps; not decoded further). The excerpt
 is ``runs/clean_checkout_signoff.txt``.
 
+Each own script was also run on its bad inputs (``scripts/own_faults.sh``,
+output in ``runs/own_faults.txt``): the four-state check fails on an RTL
+copy without ``out_valid``'s reset, the scan shift simulation on a chain
+description with one wrong inversion flag and on two swapped flops (its
+good example passes), and the measurements on a database without a clock
+tree, on a limits file that asks for 100% RVT, and on one that loosens the
+skew limit.
+
 Not checked in full
 -------------------
 

@@ -55,9 +55,11 @@ if [ -f "$placed" ]; then
   start early signoff run signoff/iqc.toml -j 4 --early "$placed" --out build/signoff/iqc.ci-early
   start floorplan env IQC_PLACED_ODB="$placed" openroad -exit -no_splash scripts/check_floorplan.tcl
   start floorplan_fault bash scripts/check_floorplan_fault.sh "$placed"
+  start own_faults env IQC_PLACED_ODB="$placed" bash scripts/own_faults.sh xcheck scan measure
   finish early
   finish floorplan
   finish floorplan_fault
+  finish own_faults
 else
   echo "FAIL  placed design: $placed was not built"
   failed=$((failed + 1))

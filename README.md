@@ -72,8 +72,10 @@ which `.ci/run` calls after it has installed what it needs. It runs the
 sign-off command's lock, design, bench and mutants checks, the flow through
 global placement with its own checks (constraints that match nothing,
 unconstrained endpoints, illegal macros, unconnected supplies), the early
-sign-off run on the placed database, and the floorplan and scan check with
-its fault demonstration. It takes about 13 minutes on twelve cores.
+sign-off run on the placed database, the floorplan and scan check with
+its fault demonstration, and `scripts/own_faults.sh`, which gives each of
+the project's own sign-off scripts its bad inputs and fails unless every one
+is caught (also `make own-faults`; output in `runs/own_faults.txt`). It takes about 13 minutes on twelve cores.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make route`,
 `make gds`, `make signoff` (the whole flow from a clean checkout, the whole
