@@ -67,7 +67,8 @@
       "+test=control",
       "+test=resets",
       "+test=powerup",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=withdraw +clk_ns=1.8"
     ]
   },
   "spec": "doc/specification.rst",

@@ -54,7 +54,9 @@ stage that records them under ``runs/``.
      - serious
      - The control word is sent whole by request and acknowledge and is
        sampled once per block, at pair 0.
-     - ``test=control``, crossings check
+     - ``test=control`` (also writes timed to the ``clk`` edge on both
+       sides of the edge that the interface specification gives), crossings
+       check
    * - R6
      - A synchronized ``hresetn`` keeps the slave in reset for three edges
        after release, so a first NONSEQ write is lost but answered OKAY.
@@ -69,7 +71,9 @@ stage that records them under ``runs/``.
      - The compute side copies bin, direction and data when its
        synchronized request rises and uses only the copy. The fabric's send
        registers have no reset.
-     - ``test=resets`` (reset in each cycle of a weight write)
+     - ``test=resets`` (reset in each cycle of a weight write);
+       ``test=withdraw`` (a weight read cut by ``hresetn`` with a weight
+       write right behind it, ``clk`` at 2.2 times ``hclk``)
    * - R8
      - After a compute reset the first blocks read state words from before
        the reset, or unknowns at power-up.

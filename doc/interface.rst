@@ -172,8 +172,15 @@ Host read or write and loop traffic on other The access waits for a free port of
 words                                        at most 8 ``clk`` cycles in a burst.
 CTRL write and a block boundary              The word applies to whole blocks, from the
                                              first block whose pair 0 is read after the
-                                             compute side takes it. Which of two blocks
-                                             next to the write is free.
+                                             compute side takes it. With no send in
+                                             flight, the send starts at the first hclk
+                                             edge after the data phase; counting the
+                                             first clk edge after that hclk edge as edge
+                                             1, a block whose pair 0 is read at edge 2 or
+                                             earlier keeps the old word, one read at edge
+                                             4 or later has the new word, and one read at
+                                             edge 3 has either, as the synchronizer
+                                             resolves.
 Several CTRL writes before the word is taken A word whose send has started is delivered,
                                              then the last value written. No block uses a
                                              mix of two words.

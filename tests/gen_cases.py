@@ -532,7 +532,16 @@ def control_run():
     writes = [(4, -3, control(1, 0, 7)), (7, -29, control(1, 0, 8)), (10, -6, control(1, 1, 8)),
               (13, -25, control(1, 0, 9)), (16, -4, control(0, 0, 9))]
     double = (19, -18, control(1, 0, 6), control(1, 0, 10))
-    total = 24
+    # Writes whose data phase ends an exact number of cycles before the pair 0 read of a block,
+    # with the hclk edge just ahead of a clk edge. By the interface specification (Concurrent
+    # requests), counting the first clk edge after the hclk edge that follows the data phase as
+    # edge 1, a block whose pair 0 is read at edge 2 or earlier keeps the old word, and one read at
+    # edge 4 or later takes the new one (edge 3: either, by the synchronizer). Ending 5 and 4 cycles
+    # before puts the read at edges 2 and 1, ending 7 cycles before at edge 4. The three writes that
+    # end 5 cycles before change the step, then freeze, then enable, one field at a time.
+    exact = [(21, 5, control(1, 0, 7)), (23, 5, control(1, 1, 7)), (25, 5, control(0, 1, 7)),
+             (27, 4, control(1, 0, 8)), (29, 7, control(0, 0, 8))]
+    total = 32
     blocks = tone_blocks(run.random, tones, 12, total + 1, 0.05)
     run.sequence(blocks, total)
     run.events.append((0, 0, ("ctrl", start)))
@@ -546,6 +555,10 @@ def control_run():
     for block, offset, word in writes:
         run.params += [block, offset, register(word), 0xFFFFFFFF]
     run.params += [double_block, double_offset, register(first), register(second)]
+    run.params.append(len(exact))
+    for block, edges, word in exact:
+        run.events.append((0, block + 1 if edges <= 5 else block, ("ctrl", word)))
+        run.params += [block, edges, register(word)]
     bins = [3, 61, 9, 55, 0, 32]
     run.params.append(len(bins))
     for bin in bins:
@@ -630,9 +643,24 @@ def ahb():
     return run
 
 
+def withdraw():
+    run = Run("withdraw", 12)
+    word = DISABLED
+    length = 80
+    run.sequence(noise_blocks(run.random, length + 1, 25, 0.05), length)
+    run.events.append((0, 0, ("ctrl", word)))
+    trials = 16
+    run.params = [register(word), trials]
+    for _ in range(trials):
+        old_bin, new_bin = run.random.sample(range(64), 2)
+        run.params += [old_bin, new_bin, weight_word(random_weight(run.random, 30000)),
+                       weight_word(random_weight(run.random, 30000))]
+    return run
+
+
 RUNS = {"workload": workload, "gaps": gaps, "adapt": adapt, "tones": tones, "host": host,
         "freeze": freeze, "control": control_run, "resets": resets, "powerup": powerup,
-        "ahb": ahb}
+        "ahb": ahb, "withdraw": withdraw}
 
 
 def main():
