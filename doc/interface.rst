@@ -118,9 +118,9 @@ Address  Name     Type Fields
 ======== ======== ==== ======================================================
 
 All registers reset to zero on ``hresetn``. STATUS *weight busy* is the
-exception: it can read 1 for up to 3 ``hclk`` cycles after ``hresetn`` while an
-acknowledge from before the reset returns to idle, and a WCMD in that time
-gets ERROR. Other addresses read as zero and
+exception: it reads 1 for the first 3 ``hclk`` cycles after ``hresetn``, and
+longer while an acknowledge from before the reset returns to idle, and a WCMD
+in that time gets ERROR. Other addresses read as zero and
 ignore writes, with an OKAY response.
 
 * CTRL. enable = 0 passes bins unchanged and stops adaptation. freeze = 1

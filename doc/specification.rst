@@ -312,7 +312,12 @@ All crossings lie in ``iqc_ahb``.
 * Weight command: a four-phase handshake. The compute side copies bin,
   direction and data into its own registers when the synchronized request
   rises and uses only that copy (design review R7). The fabric's send
-  registers have no reset, so a fabric reset cannot change the copy.
+  registers have no reset, so a fabric reset cannot change the copy. For
+  three ``hclk`` cycles after a fabric reset the fabric refuses WCMD, so that
+  an acknowledge that the compute side raised before it saw the request drop
+  has passed its synchronizer before a new request can rise. Without that
+  wait, such an acknowledge ended the next command at clock ratios under
+  about 3 (``test=withdraw``).
 * Status: compute-domain ready through a synchronizer; read data behind the
   weight handshake.
 

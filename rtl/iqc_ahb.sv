@@ -77,6 +77,7 @@ module iqc_ahb
   logic        weight_request;
   logic        weight_acknowledge_sync;
   logic        weight_busy;
+  logic [1:0]  weight_reset_guard;
   logic        weight_load;
   logic [5:0]  weight_send_bin;            // no reset
   logic        weight_send_write;          // no reset
@@ -255,7 +256,19 @@ module iqc_ahb
   end
 
   // WEIGHT COMMAND, FABRIC SIDE
-  assign weight_busy = weight_request | weight_acknowledge_sync;
+  assign weight_busy = weight_request | weight_acknowledge_sync | (weight_reset_guard != 2'd0);
+
+  // An acknowledge raised just before the compute side saw hresetn drop the
+  // request is still in its synchronizer when the first transfers after
+  // hresetn arrive, and would end a new request. Refusing WCMD for three hclk
+  // cycles after hresetn lets it pass first.
+  always_ff @(posedge hclk) begin
+    if (fabric_reset) begin
+      weight_reset_guard <= 2'd3;
+    end else if (weight_reset_guard != 2'd0) begin
+      weight_reset_guard <= weight_reset_guard - 2'd1;
+    end
+  end
   assign weight_load = write_wcmd & !fabric_reset;
 
   // The send registers have no reset, so hresetn can only drop the request

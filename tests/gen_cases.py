@@ -646,10 +646,10 @@ def ahb():
 def withdraw():
     run = Run("withdraw", 12)
     word = DISABLED
-    length = 80
+    length = 220
     run.sequence(noise_blocks(run.random, length + 1, 25, 0.05), length)
     run.events.append((0, 0, ("ctrl", word)))
-    trials = 16
+    trials = 48
     run.params = [register(word), trials]
     for _ in range(trials):
         old_bin, new_bin = run.random.sample(range(64), 2)
