@@ -191,7 +191,9 @@ is therefore 2, the nearest, and the planned size is corrected to about
 60,000 cells after placement and repair (57,724 placed in the trial run). The
 FFT (about 27,000 cells) and the adaptation engine (about 12,000) are the
 units furthest above their estimates. Nothing is padded or cut, and the
-outline is sized from the measured cell area.
+outline is sized from the measured cell area. The routed design of run
+freeze-signoff has 65,537 cells, with 5,867 hold buffers inserted after the
+clock tree, most of them for the macros' input hold.
 
 Pipeline and stalls
 ~~~~~~~~~~~~~~~~~~~
@@ -335,9 +337,12 @@ and bin pins on the east edge, both on M4. AHB-Lite and scan pins are on the
 north edge on M5. ``clk`` and ``rst_n`` are within 5 um of the southwest
 corner.
 
-The RTL is frozen at commit a0d4b8f. At the 52% starting utilization that
-netlist gives a die of 190.08 um by 95.04 um (18,065.2 um2) and a core of
-185.76 um by 90.72 um, and this outline is the one to join the locked limits.
+The RTL is frozen at commit 7351620. It was first frozen at a0d4b8f, and
+the one change since then refuses WCMD for three ``hclk`` cycles after
+``hresetn`` (see Clock-domain crossings). At the 52% starting utilization
+the frozen netlist gives a die of 190.62 um by 95.31 um (18,168.0 um2) and a
+core of 186.30 um by 90.99 um, and this outline is the one to join the
+locked limits.
 
 Clocking and power
 ------------------

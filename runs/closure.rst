@@ -97,6 +97,50 @@ good example passes), and the measurements on a database without a clock
 tree, on a limits file that asks for 100% RVT, and on one that loosens the
 skew limit.
 
+Fix after the freeze
+--------------------
+
+Other draws of the mutants check (``runs/other_draws.txt``) left seven
+survivors, and the tests written for them found a fault in the weight
+command's crossing. A new run, ``test=withdraw``, cuts a weight read with
+``hresetn`` and issues a new WCMD right behind it, with ``clk`` at 2.2 times
+``hclk``. At 1.8 ns and 1.5 ns it failed on the frozen RTL (not at 1.0 ns):
+the compute side acknowledged the cut read just before it saw the request
+drop, that acknowledge was still in its synchronizer when the new WCMD was
+taken, and it then ended the new command and loaded WREAD with the cut
+read's word. At the rated clocks the margin was about one ``clk`` cycle, which
+a synchronizer's extra edge can use up. The fabric now refuses WCMD for
+three ``hclk`` cycles after ``hresetn`` (commit 7351620), which the interface
+specification already allowed, and the RTL freeze moved to that commit.
+
+``make signoff`` then ran from a fresh clone of commit 7351620 into an empty
+build folder (run freeze-signoff, 55 minutes at NUM_CORES=12) and ended in
+SIGNOFF PASS, with every own script passing. The two extra counter flops
+moved the outline by one step of the row grid.
+
+=========================== ============ ============ ============
+Figure                      Limit        third pass   freeze run
+=========================== ============ ============ ============
+setup, SS                   0            +5.8 ps      +6.6 ps
+hold, worst corner          0            +10.2 ps     +14.4 ps
+clock-pin slew, TT          60 ps        52.2 ps      44.4 ps
+IR drop, VDD / VSS          3%           1.87 / 1.96  1.87 / 1.99
+insertion delay, SS (own)   350 ps       299.7 ps     299.1 ps
+skew, SS (own)              80 ps        42.9 ps      36.3 ps
+utilization at start (own)  52% +- 1     52.00%       51.85%
+power, TT                                101.2 mW     101.3 mW
+synthesized / routed cells               59,518 /     59,784 /
+                                         65,130       65,537
+die                                      190.08 x     190.62 x
+                                         95.04 um     95.31 um
+=========================== ============ ============ ============
+
+The worst setup path at SS is again in the FFT twiddle multiplier
+(``runs/freeze_setup_ss.txt``), and the worst hold path at FF is a twiddle
+word register (``runs/freeze_hold_ff.txt``). The verdict lines and figures
+are in ``runs/freeze_signoff.txt`` and the routed picture in
+``runs/freeze_route.png``.
+
 Not checked in full
 -------------------
 
@@ -106,6 +150,9 @@ Not checked in full
   run alike).
 * IR drop is static, with the macros at their Liberty power plus 2.5 mW
   each (8.0 mW), which is more than the specification's 2.5 mW in all.
-* Setup at SS has 5.8 ps to spare, and 5,944 hold buffers stand in the
-  design, most of them for the macros' 50 ps hold at their inputs.
+* Setup at SS has 5.8 ps to spare on the third pass and 6.6 ps on the
+  freeze run. Hold repair after the tree inserted 5,944 and 5,867 buffers,
+  most of them for the macros' 50 ps hold at their inputs.
+* Other mutant draws leave survivors that no test through the ports can
+  reach, each with its reason in ``runs/other_draws.txt``.
 * The leakage-recovery ECO has not been run.

@@ -9,58 +9,62 @@ corrected bins leave two per cycle to the equalizers. An AHB-Lite slave holds
 control, status and indirect weight access. The block is hardened flat on
 ASAP7 at 1.0 GHz as the level `iqc`, with ten `fakeregfile_32x46` macros.
 
-![Routed layout, cells coloured by unit](runs/third_pass_route.png)
+![Routed layout, cells coloured by unit](runs/freeze_route.png)
 
-The picture is the routed layout of the third full pass (commit 17cfd78): the
+The picture is the routed layout of run freeze-signoff (commit 7351620): the
 macro row sits along the south edge, the polyphase filter in the southwest,
 the FFT in the west and centre, the pairing and weight loop in the east.
 
 ## Status
 
 The design is **signed off**: `make signoff` from a clean checkout of commit
-80e532a (run clean-signoff, `runs/clean_checkout_signoff.txt`) rebuilt the
-whole flow into an empty build folder and ended the whole sign-off run in
-SIGNOFF PASS with nothing on the open-items list, and the project's own
-scripts passed on the same layout. Its figures and its routed database equal
-those of the third full pass (run third-pass, commit 17cfd78,
-`runs/closure.rst`), whose paths and picture are in `runs/`. The RTL is
-frozen at commit a0d4b8f. At the 52% starting utilization its outline is
-190.08 um by 95.04 um (18,065.2 um2), with a core of 185.76 um by 90.72 um,
-ready to join the locked limits. The leakage-recovery ECO (`iqc_eco`) has
-not been started.
+7351620 (run freeze-signoff, `runs/freeze_signoff.txt`) rebuilt the whole
+flow into an empty build folder and ended the whole sign-off run in SIGNOFF
+PASS with nothing on the open-items list, and the project's own scripts
+passed on the same layout. The RTL is frozen at that commit. It was first
+frozen at a0d4b8f. A test written for another draw of the mutants check then
+found that an acknowledge from before `hresetn` could end the next weight
+command, and the fabric now refuses WCMD for three `hclk` cycles after
+`hresetn` (`runs/closure.rst`). At the 52% starting utilization the outline
+is 190.62 um by 95.31 um (18,168.0 um2), with a core of 186.30 um by
+90.99 um, ready to join the locked limits. The leakage-recovery ECO
+(`iqc_eco`) has not been started.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Throughput | 32 cycles a block | 32.00 | clean-signoff, 80e532a | met |
-| Testbench, coverage, mutants | sign-off bars | pass; 99.4% lines, 99.0% branches; 30 of 30 and 20 of 20 | clean-signoff, 80e532a | met |
-| Compute clock setup at SS | 1.0 GHz, WNS >= 0 | +5.8 ps | clean-signoff, 80e532a | met |
-| Hold at SS, TT, FF | >= 0 | +10.2 ps worst (FF) | clean-signoff, 80e532a | met |
-| Fabric clock and scan shift | 250 MHz, 100 MHz | met in func and shift | clean-signoff, 80e532a | met |
-| Port budgets and port-register skew | as specified | pass; clk 9.0 ps at SS, 9.3 ps worst (FF), limit 50 ps | clean-signoff, 80e532a | met |
-| Starting utilization | 52% of the area left by macros and halos | 52.00% | clean-signoff, own measurement | met |
-| Insertion delay at SS | at most 350 ps | 299.7 ps | clean-signoff, own measurement | met |
-| Skew at SS | at most 80 ps | 42.9 ps | clean-signoff, own measurement | met |
-| Clock-pin slew at TT | at most 60 ps | 52.2 ps | clean-signoff, 80e532a | met |
-| Static IR drop | 3% per rail | 1.87% VDD, 1.96% VSS | clean-signoff, 80e532a | met |
-| DRC, LVS | no class beyond a stock block's; LVS clean | no judged marker on 40 of 200 windows; LVS pass | clean-signoff, 80e532a | met |
-| SLVT share | at most 25% | 0.2% | clean-signoff, own measurement | met |
-| RVT share after leakage recovery | at least 35% | 68.4% before any ECO | clean-signoff, own measurement | ECO not run |
-| Cells | about 52,000 planned | 59,518 synthesis, 65,130 routed | clean-signoff, 80e532a | size corrected in the specification |
+| Throughput | 32 cycles a block | 32.00 | freeze-signoff, 7351620 | met |
+| Testbench, coverage, mutants | sign-off bars | pass, 11 runs; 99.4% lines, 99.1% branches; 30 of 30 and 20 of 20 | freeze-signoff, 7351620 | met |
+| Compute clock setup at SS | 1.0 GHz, WNS >= 0 | +6.6 ps | freeze-signoff, 7351620 | met |
+| Hold at SS, TT, FF | >= 0 | +14.4 ps worst (FF) | freeze-signoff, 7351620 | met |
+| Fabric clock and scan shift | 250 MHz, 100 MHz | met in func and shift | freeze-signoff, 7351620 | met |
+| Port budgets and port-register skew | as specified | pass; clk 8.3 ps worst (SS), limit 50 ps | freeze-signoff, 7351620 | met |
+| Starting utilization | 52% of the area left by macros and halos | 51.85% | freeze-signoff, own measurement | met |
+| Insertion delay at SS | at most 350 ps | 299.1 ps | freeze-signoff, own measurement | met |
+| Skew at SS | at most 80 ps | 36.3 ps | freeze-signoff, own measurement | met |
+| Clock-pin slew at TT | at most 60 ps | 44.4 ps | freeze-signoff, 7351620 | met |
+| Static IR drop | 3% per rail | 1.87% VDD, 1.99% VSS | freeze-signoff, 7351620 | met |
+| DRC, LVS | no class beyond a stock block's; LVS clean | no judged marker on 40 of 200 windows; LVS pass | freeze-signoff, 7351620 | met |
+| SLVT share | at most 25% | 0.7% | freeze-signoff, own measurement | met |
+| RVT share after leakage recovery | at least 35% | 67.9% before any ECO | freeze-signoff, own measurement | ECO not run |
+| Cells | about 52,000 planned | 59,784 synthesis, 65,537 routed | freeze-signoff, 7351620 | size corrected in the specification |
 
 Limits of these figures, as the sign-off command and our scripts state them:
 the DRC deck runs on 40 of the die's 200 windows, drawn by the command, and
-no other draw has been run; IR drop is static, with each macro at its
-Liberty power plus the specification's 2.5 mW; paths through the macros use
-their typical timing view with a doubled derate. Setup at SS has 5.8 ps to
-spare.
+one other draw (on the layout of commit 80e532a) also passed; IR drop is
+static, with each macro at its Liberty power plus the specification's
+2.5 mW; paths through the macros use their typical timing view with a
+doubled derate. Setup at SS has 6.6 ps to spare. Other draws of the mutants
+check pass the bars but leave survivors that no test through the ports can
+reach, listed with their reasons in `runs/other_draws.txt`.
 
 Figures name their run in `runs/runs.csv`, and `runs/signoff.csv` holds the
 figures recorded on the third pass. `runs/trial_netlist.rst`,
-`runs/first_pass.rst` and `runs/closure.rst` record the deciding runs. The
-design is flat, so the specification's flat timing across a hierarchy does
-not apply. In the clean clone the lock check had no locked limits beside it
-to compare and reads not applicable; run in the working checkout at the same
-commit, it passed.
+`runs/first_pass.rst` and `runs/closure.rst` record the deciding runs, and
+`runs/clean_checkout_signoff.txt` the clean-checkout run of the RTL before
+the fix. The design is flat, so the specification's flat timing across a
+hierarchy does not apply. In a clean clone the lock check has no locked
+limits beside it to compare and reads not applicable; run in the working
+checkout at the same commit, it passed.
 
 ## Use
 
