@@ -13,3 +13,4 @@ cts-3,17cfd78,clock tree,9.3,,11.6,,,,,flow constraints; setup repaired with 10 
 third-pass,17cfd78,sign-off,5.8,0.0,10.2,0,0,8464.6,65130,whole sign-off run SIGNOFF PASS; insertion 299.7 ps and skew 42.9 ps (own); IR 1.87% and 1.96%; clock-pin slew 52.2 ps at TT
 clean-signoff,80e532a,sign-off,5.8,0.0,10.2,0,0,8464.6,65130,make signoff from a clean checkout: whole flow and whole sign-off run SIGNOFF PASS and own scripts pass; figures equal third-pass; routed database byte-identical
 freeze-signoff,7351620,sign-off,6.6,0.0,14.4,0,0,8504.7,65537,make signoff from a clean checkout after the WCMD guard fix: whole flow and whole sign-off run SIGNOFF PASS and own scripts pass; insertion 299.1 ps and skew 36.3 ps (own); IR 1.87% and 1.99%; clock-pin slew 44.4 ps at TT
+freeze-record,f351518,sign-off,6.6,0.0,14.4,0,0,8504.7,65537,whole sign-off run --record on the layout of freeze-signoff in the working checkout: SIGNOFF PASS with the lock check passing; figures written to runs/signoff.csv

@@ -58,13 +58,14 @@ check pass the bars but leave survivors that no test through the ports can
 reach, listed with their reasons in `runs/other_draws.txt`.
 
 Figures name their run in `runs/runs.csv`, and `runs/signoff.csv` holds the
-figures recorded on the third pass. `runs/trial_netlist.rst`,
+figures that a whole sign-off run with `--record` wrote on the layout of run
+freeze-signoff, in the working checkout at commit f351518; that run also
+ended in SIGNOFF PASS, with the lock check passing. `runs/trial_netlist.rst`,
 `runs/first_pass.rst` and `runs/closure.rst` record the deciding runs, and
 `runs/clean_checkout_signoff.txt` the clean-checkout run of the RTL before
 the fix. The design is flat, so the specification's flat timing across a
 hierarchy does not apply. In a clean clone the lock check has no locked
-limits beside it to compare and reads not applicable; run in the working
-checkout at the same commit, it passed.
+limits beside it to compare and reads not applicable.
 
 ## Use
 
