@@ -192,8 +192,8 @@ is therefore 2, the nearest, and the planned size is corrected to about
 FFT (about 27,000 cells) and the adaptation engine (about 12,000) are the
 units furthest above their estimates. Nothing is padded or cut, and the
 outline is sized from the measured cell area. The routed design of run
-freeze-signoff has 65,537 cells, with 5,867 hold buffers inserted after the
-clock tree, most of them for the macros' input hold.
+freeze-signoff had 65,537 cells, of which 5,867 were hold buffers, and the
+closed design has fewer (see Hold repair).
 
 Pipeline and stalls
 ~~~~~~~~~~~~~~~~~~~
@@ -371,6 +371,44 @@ Flops and clock buffers use LVT, logic RVT and LVT, and SLVT only where a
 path needs it, below 25% of cells. After closure the leakage-recovery ECO
 swaps cells with slack to RVT until RVT is at least 35% of cells.
 
+Leakage recovery
+----------------
+
+The ECO changes only masters on the closed database, between the threshold
+flavours of one cell. In the kit's LEF the LVT, RVT and SLVT views of each of
+the 212 cells have the same size, pins and metal obstructions and differ only
+in their implant layers, so no cell moves and every wire stays as routed.
+Every cell that drives a clock net, from the ``clk`` and ``hclk`` pins down to
+the register and macro clock pins, is kept, so insertion delay and skew do
+not move. Every other LVT cell, flops included, goes to RVT, and an SLVT cell
+goes to RVT or else to LVT. The swap runs in rounds by slack, from 300 ps
+down to 8 ps, and each round takes back its own swaps on any path that then
+fails, those with the least leakage saving first.
+
+The ECO times functional mode at SS and FF in one OpenROAD session, on the
+SPEF of the flow's final report read for each corner. On the freeze layout
+(commit 7351620, run freeze-signoff) that SPEF equals sign-off's at every
+corner apart from its header, and endpoint by endpoint the two timers
+differed as follows:
+
+=============== =========== ============================== ======================
+Check           Endpoints   Flow minus sign-off            Worst, flow / sign-off
+=============== =========== ============================== ======================
+setup, SS       13,852      -1.82 to +1.82 ps              6.64 / 6.64 ps
+                            (0.00 below 100 ps of slack)
+hold, FF        13,848      -1.55 to +5.83 ps              13.72 / 14.42 ps
+                            (at most +3.28 below 50 ps)
+hold, SS        13,848      -0.74 to +0.74 ps              18.77 / 19.51 ps
+=============== =========== ============================== ======================
+
+We therefore keep 3 ps of setup and 5 ps of hold in the ECO, which covers the
+largest optimistic difference of each (1.82 ps and 3.28 ps) with at least a
+picosecond to spare. An endpoint that starts below a margin is held to its
+own slack. Shift mode is not timed in the ECO, because its setup has over
+900 ps at SS and its worst hold paths end on the same flops as the
+functional ones, and neither is TT, which lies between the two corners.
+Sign-off times all of them on the result.
+
 Timing budget
 -------------
 
@@ -378,3 +416,35 @@ At SS a stage has 1000 ps. Uncertainty takes 30 ps, skew up to 80 ps, OCV
 about 55 ps, and the scan flop about 105 ps (79 ps clock to QN and 26 ps
 setup for ``SDFHx1_ASAP7_75t_L``). That leaves about 730 ps of logic and wire
 per stage, and the RTL is pipelined to that figure (design review R11).
+
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired once, after the clock tree, with the placement estimate at
+both corners, so the repair must leave each endpoint a margin that covers
+what routing takes from it later. We timed every endpoint of the freeze
+layout (run freeze-signoff) twice with the flow constraints: at the
+placement estimate after the tree, and with sign-off's extracted parasitics
+of the routed layout. Routing moved the fast-corner hold slack by -0.3 ps
+at the median, by -3.8 ps or less at 99% of the 9,168 endpoints under 40 ps,
+and by -11.1 ps at worst. The hold margin is therefore 12 ps
+(``HOLD_SLACK_MARGIN``), down from 20 ps.
+
+At 20 ps the repair inserted 5,867 buffers for 5,561 endpoints. With the
+hold buffers taken out of that layout, 5,482 endpoints were under 20 ps at
+the fast corner, and 4,690 of them were scan inputs (SI), 619 flop data
+inputs and only 171 macro inputs. A scan input takes the QN of its
+neighbour in the chain through no logic, so its slack is the clock to QN
+less the hold time, the 8 ps of uncertainty and the skew between the two
+flops' leaves, and most links fall between 12 and 20 ps. The macros' 50 ps
+input hold is not the cause: at SS each macro is clocked between 30 ps
+before and 14 ps after the registers that launch into it. At 12 ps the
+repair of the closed design found 1,681 endpoints short and inserted 1,584
+cells.
+
+The kit's delay cells (``HB1xp67`` to ``HB4xp67``) carry the ``xp`` that the
+platform's list bars with its weak cells. Their RVT variants are freed for
+hold repair alone and barred again before anything else runs, and the
+repair takes ``HB4xp67_ASAP7_75t_R``, the most delay per area, so an
+endpoint that is far short needs one cell where it needed a string of
+buffers.

@@ -64,7 +64,6 @@ export POST_RESIZE_TCL = $(IQC_FLOW)/supplies.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
-export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
@@ -86,6 +85,14 @@ export IQC_GATE_CELL = ICGx4_ASAP7_75t_L
 export IQC_TRUNK_CELL = BUFx16f_ASAP7_75t_L
 export IQC_FREE_CLOCK_CELL = BUFx4f_ASAP7_75t_L
 export IQC_MACRO_CLOCK_CELL = BUFx12_ASAP7_75t_L
+
+# Hold is repaired at the placement estimate after the tree. On the freeze
+# layout, routing moved an endpoint's fast-corner hold slack by 11.1 ps at
+# worst from that estimate, so the margin covers that and no more.
+export HOLD_SLACK_MARGIN = 12
+
+# The kit's RVT delay cells, freed for hold repair only.
+export IQC_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 10 -repair_clock_nets \
   -buf_list BUFx12_ASAP7_75t_L -apply_ndr none -clk_nets "clk_tap hclk"
 

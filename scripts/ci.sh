@@ -45,7 +45,7 @@ finish() {
 }
 
 # FUNCTION AND FLOW
-start function signoff run signoff/iqc.toml -j 4 --only lock,design,bench,mutants --out build/signoff/iqc.ci
+start function signoff run signoff/iqc.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/iqc.ci
 start flow make ci-flow
 finish function
 finish flow

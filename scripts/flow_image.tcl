@@ -1,16 +1,21 @@
 read_db $::env(IQC_ODB)
 set block [ord::get_db_block]
 
-# BOXES BY UNIT
+# BOXES BY KIND
 # Every placed instance is written as one box, tagged with its unit (the
-# first level of its name), or as a macro, tap or port. Clock and repair
-# buffers at the top level count as top, and fill is left out.
+# first level of its name) unless it is a macro, tap, clock tree cell, or
+# hold, repair, port or scan buffer. Repair buffers go by their own names,
+# because the flow puts some inside units and some at the top. Fill is left
+# out.
 set boxes [file rootname $::env(IQC_PNG)].boxes
 set out [open $boxes w]
 set die [$block getDieArea]
+puts $out "dbu [$block getDbUnitsPerMicron]"
 puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set name [$inst getName]
+  set leaf [lindex [split $name /] end]
   set box [$inst getBBox]
   if { [$master getType] == "BLOCK" } {
     set kind macro
@@ -18,7 +23,17 @@ foreach inst [$block getInsts] {
     set kind tap
   } elseif { [regexp {^(FILLER|DECAP)} [$master getName]] } {
     continue
-  } elseif { [regexp {^(u_[a-z]+)/} [$inst getName] -> unit] } {
+  } elseif { [regexp {^(clk_trunk|clkbuf|clkload)} $name] } {
+    set kind clock
+  } elseif { [regexp {^hold[0-9]+$} $leaf] } {
+    set kind hold
+  } elseif { [regexp {^(place|rebuffer|wire|clone|load_slew|split)[0-9]+$} $leaf] } {
+    set kind repair
+  } elseif { [regexp {^(input|output)[0-9]+$} $name] } {
+    set kind port
+  } elseif { [string match scan_* $name] } {
+    set kind scan
+  } elseif { [regexp {^(u_[a-z]+)/} $name -> unit] } {
     set kind $unit
   } else {
     set kind top

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import hashlib
+import os
 import pathlib
 import re
 import sys
@@ -37,9 +38,10 @@ def main():
     for text in arguments.text:
         digest.update(text.encode())
     # A missing input is hashed as missing, so the stage runs and the tool reports it.
+    # Names count from the checkout, so that a clean clone elsewhere matches.
     for name in arguments.after + arguments.files:
         path = pathlib.Path(name)
-        digest.update(name.encode())
+        digest.update(os.path.relpath(os.path.abspath(name)).encode())
         digest.update(path.read_bytes() if path.is_file() else b"missing")
 
     stamp = pathlib.Path(arguments.stamp)

@@ -421,6 +421,64 @@ value clock_flops_ps [format "%.1f to %.1f, mean %.1f" $flop_earliest $flop_late
 value clock_macros_ps [format "%.1f to %.1f" $macro_earliest $macro_latest]
 value clock_insertion_ps [format %.1f $insertion]
 value clock_skew_ps [format %.1f $skew]
+# MACRO CLOCK OFFSETS
+# Each macro's write clock against the registers that launch into its inputs.
+# A macro clocked after them needs hold delay on its inputs (50 ps at every
+# corner), one clocked before them gives that time to its read paths.
+proc launching_registers { macro } {
+  set registers {}
+  set seen [dict create]
+  set nets {}
+  foreach iterm [$macro getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![string match *clk [[$iterm getMTerm] getName]] } {
+      lappend nets [$iterm getNet]
+    }
+  }
+  while { $nets ne {} } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if { [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    set cell [$driver getInst]
+    if { [regexp {^(SDF|DFF)} [[$cell getMaster] getName]] } {
+      lappend registers $cell
+      continue
+    }
+    foreach iterm [$cell getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  return [lsort -unique $registers]
+}
+set flop_clock_pin [dict create]
+foreach pin $flop_pins {
+  dict set flop_clock_pin [[[sta::sta_to_db_pin $pin] getInst] getName] $pin
+}
+foreach inst [lsort [lmap inst [$block getInsts] { expr { [[$inst getMaster] getType] == "BLOCK" ? [$inst getName] : [continue] } }]] {
+  set clock_time [get_property [get_pins $inst/wclk] arrival_max_rise]
+  set launch_times {}
+  foreach register [launching_registers [$block findInst $inst]] {
+    if { [dict exists $flop_clock_pin [$register getName]] } {
+      lappend launch_times [get_property [dict get $flop_clock_pin [$register getName]] arrival_max_rise]
+    }
+  }
+  if { $launch_times eq {} } {
+    stop macro_clock_offsets "no register launches into $inst"
+  }
+  set earliest [tcl::mathfunc::min {*}$launch_times]
+  set latest [tcl::mathfunc::max {*}$launch_times]
+  value clock_offset_$inst [format "clock %.1f, launching registers %.1f to %.1f, offset %+.1f to %+.1f" \
+    $clock_time $earliest $latest [expr { $clock_time - $latest }] [expr { $clock_time - $earliest }]]
+}
+
 result clock_insertion [expr { $insertion <= $clock_insertion_max_ps }] \
   [format "%.1f ps at SS, limit %.0f ps" $insertion $clock_insertion_max_ps]
 result clock_skew [expr { $skew <= $clock_skew_max_ps }] \

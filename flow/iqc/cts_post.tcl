@@ -99,13 +99,24 @@ source $::env(IQC_FLOW_SDC)
 estimate_parasitics -placement
 
 # The gate clones share their enables, so the enable nets are buffered here
-# before the slack repair.
+# before the slack repair. Routing raised the slew at the scan-out buffer of
+# chain 0 by 16% over this estimate (304 to 352 ps against the 320 ps limit),
+# so nets are repaired to 80% of their limits.
+set ::env(SLEW_MARGIN) 20
 repair_design_helper
 
 # Routing took 7 ps from the tree's estimate in the combiner's multiplier
 # stages, so setup is repaired here with that much to spare.
 set ::env(SETUP_SLACK_MARGIN) 10
-repair_timing_helper
+repair_timing_helper -setup
+
+# The platform's list bars the kit's delay cells with every other *xp* cell.
+# They are freed for hold repair alone, where one of them replaces a string
+# of buffers, and barred again before anything else can pick them.
+set hold_cells [get_lib_cells $::env(IQC_HOLD_CELLS)]
+unset_dont_use $hold_cells
+repair_timing_helper -hold
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 global_connect

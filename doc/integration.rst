@@ -1,0 +1,593 @@
+Constance-IQC integration notes
+===============================
+
+Constance-IQC is delivered as one hard block, ``iqc``, hardened flat on ASAP7
+at 1.0 GHz. It contains about 65,500 cells (65,537 in run freeze-signoff) and
+ten ``fakeregfile_32x46`` macros in a row along its south edge. Samples from
+the deskew block enter on the west edge, corrected bins leave on the east edge
+to the per-subcarrier equalizers, and the AHB-Lite slave and the scan ports
+sit on the north edge. The compute clock ``clk`` enters at the southwest
+corner, where the chip's clock spine ends beside the ADC.
+
+The chip carries two instances of the same layout, one per polarization. They
+share no logic, and each instance has a separate AHB-Lite slave, scan chains
+and supply pins. What the ports do is given in the interface specification,
+and the block's structure, floorplan and clocking in the specification.
+
+Figures below come from the routed layout of run freeze-signoff (commit
+7351620), which ended in SIGNOFF PASS. Each table names the run in its last
+column. "Our STA" marks a figure that we measured for these notes on the
+database and extracted parasitics of that run, with the functional
+constraints, because the sign-off report does not print it.
+
+Instances on the chip
+---------------------
+
+Both instances use the same GDS, LEF, Liberty, netlist and parasitics. We
+expect them to stand in R0, the orientation in which the block was signed off,
+with their west edges towards the deskew block, their east edges towards the
+equalizers and their southwest corners at the end of the clock spine. In any
+other orientation the edges and corners named in these notes move with the
+instance, and the bump pattern below must be checked again.
+
+The static IR figure assumes the chip's bump array centred on each instance,
+with a VDD bump at the centre (see Supplies and IR drop). Two instances keep
+that pattern when their centres lie an even number of bump pitches apart,
+counting rows and columns together. With the 25 um pitch, centres 100 um apart
+north to south leave a gap of only 4.69 um between the outlines, which is
+little room for the lower instance's 117 north-edge pins to escape. A step of
+150 um (six pitches) leaves 54.69 um.
+
+Both instances must be reset together and fed the same ``in_valid`` pattern,
+so that their blocks of 64 subbands, and therefore their bins, leave in the
+same cycles (see Resets). Their ``clk`` pins must be balanced against each
+other and against the equalizers' registers (see Clocks).
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Item
+     - Value
+     - Run
+   * - Outline (die)
+     - 190.62 um by 95.31 um (18,168.0 um2), origin at the southwest corner
+     - freeze-signoff
+   * - Core
+     - 186.30 um by 90.99 um, 2.16 um inside the outline on each side
+     - freeze-signoff
+   * - Macro row
+     - ten macros of 6.08 um by 16.80 um from x = 22.90 um to 167.68 um,
+       y = 2.16 um to 18.96 um, in five back-to-back pairs
+     - freeze-signoff
+
+All signal pins lie on the outline. Pins on the west and east edges are M4
+shapes of 0.192 um by 0.024 um, and pins on the north edge are M5 shapes of
+0.024 um by 0.192 um, each centred on a track of its layer (0.012 um + n x
+0.048 um). The south edge has no pins. Positions below are pin centres along
+the edge, in um from the southwest corner (y on the west and east edges, x on
+the north edge). Within a bus, bit 0 has the lowest position and the bits
+follow in order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 14 30 10
+
+   * - Interface
+     - Ports
+     - Edge, layer
+     - Position (um)
+     - Run
+   * - Compute clock
+     - ``clk``
+     - west, M4
+     - 1.980
+     - freeze-signoff
+   * - Compute reset
+     - ``rst_n``
+     - west, M4
+     - 2.988
+     - freeze-signoff
+   * - Samples
+     - ``in_valid``
+     - west, M4
+     - 33.228
+     - freeze-signoff
+   * -
+     - ``in_a_i[7:0]``, ``in_a_q[7:0]``, ``in_b_i[7:0]``, ``in_b_q[7:0]``
+     - west, M4
+     - 34.716 to 45.180, 46.668 to 57.132, 58.620 to 69.084,
+       70.572 to 81.036 (step 1.488)
+     - freeze-signoff
+   * - Bins
+     - ``out_valid``, ``out_first``
+     - east, M4
+     - 33.228, 33.852
+     - freeze-signoff
+   * -
+     - ``out_a_i[11:0]``, ``out_a_index[5:0]``, ``out_a_q[11:0]``
+     - east, M4
+     - 38.460 to 45.660, 46.332 to 49.596, 50.268 to 57.468
+     - freeze-signoff
+   * -
+     - ``out_b_i[11:0]``, ``out_b_index[5:0]``, ``out_b_q[11:0]``
+     - east, M4
+     - 62.028 to 69.276, 69.900 to 73.212, 73.836 to 81.036
+     - freeze-signoff
+   * - Scan
+     - ``scan_en``
+     - north, M5
+     - 28.572
+     - freeze-signoff
+   * -
+     - ``scan_in[15:0]``
+     - north, M5
+     - 31.500 to 75.180 (step about 2.9)
+     - freeze-signoff
+   * - AHB-Lite
+     - ``hclk``, ``hresetn``, ``hsel``
+     - north, M5
+     - 79.164, 79.548, 79.980
+     - freeze-signoff
+   * -
+     - ``haddr[7:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``
+     - north, M5
+     - 80.364 to 83.052, 83.436 to 83.868, 84.252, 84.636 to 85.404
+     - freeze-signoff
+   * -
+     - ``hwdata[31:0]``, ``hready``
+     - north, M5
+     - 85.788 to 97.836, 98.220
+     - freeze-signoff
+   * -
+     - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - north, M5
+     - 98.604 to 110.652, 111.036, 111.420 (AHB-Lite step 0.384)
+     - freeze-signoff
+   * - Scan
+     - ``scan_out[15:0]``
+     - north, M5
+     - 115.452 to 162.012 (step about 3.1)
+     - freeze-signoff
+   * - Supplies
+     - ``VDD``, ``VSS``
+     - inside, M9
+     - 36 straps each, see Supplies and IR drop
+     - freeze-signoff
+
+The bin pins are spread from 33.2 um to 81.0 um with two empty stretches of
+about 4.6 um, after ``out_first`` and after ``out_a_q[11]``. The chip can
+ignore them.
+
+Keep-outs and routing layers
+----------------------------
+
+Signals and clocks inside the block route on M1 to M7. The clock trunk from
+the ``clk`` pin and the upper levels of the ``clk`` tree use M6 and M7. M8 and
+M9 carry only the power grid, in straps of 1.6 um at a pitch of 5.2 um for
+each supply, VDD and VSS alternating with 1.0 um between them, horizontal on
+M8 across the core and vertical on M9 over the full core height. The sign-off
+routing check found no net above M7 and no supply wire above M9.
+
+For the chip this means:
+
+* The top routes nothing over the block on M1 to M7, where the whole outline
+  is used.
+* The top routes no signal over the block on M8 or M9. Its only wiring there
+  is the supply connection from the bumps to the block's M9 straps.
+* The chip's M8 and M9 grid stops at the outline, or meets the block's straps
+  at the same positions and widths.
+* The strips in front of the pin groups stay open for routing to the pins on
+  M4 (west and east) and M5 (north).
+
+Inside the block the cells stay within the core and the power straps end at
+its edge, so the outer 2.16 um holds only the pin stubs and the wires to them.
+Each macro has a 2 um placement halo. The four channels between the macro
+pairs are 20.7 um to 21.1 um wide, so they hold tapped rows and no placement
+blockage was needed. Tap cells are inside the block.
+
+Supplies and IR drop
+--------------------
+
+The supply pins are the M9 straps themselves, 36 for VDD and 36 for VSS, each
+1.6 um wide and running from y = 2.151 um to 93.159 um. VDD straps are centred
+at x = 5.76 um + n x 5.2 um and VSS straps at x = 3.16 um + n x 5.2 um, for n
+from 0 to 35. The block has one supply domain.
+
+Static drop was judged with the chip's bumps as the only feed, because feeding
+all straps would hide most of the drop. The model is a bump array of 25 um
+pitch with 16 um pads, centred on the block with a VDD pad at the centre, the
+two supplies alternating along each row and from row to row. Twenty-one pads
+lie wholly over the block (11 VDD and 10 VSS). Each pad feeds all M9 straps of
+its supply that lie wholly under it, at points 2 um apart along the strap (240
+points for VDD and 232 for VSS). If the chip feeds the block in any other way,
+the figures below do not hold, and the drop must be judged again with the
+chip's feed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Figure
+     - VDD
+     - VSS
+     - Run
+   * - Static drop inside the block, at TT (0.70 V), estimate
+     - 1.87% (13.1 mV)
+     - 1.99% (13.9 mV)
+     - freeze-signoff
+   * - Worst point
+     - P2 macro, (98.5, 10.7) um
+     - W2 macro, (164.6, 9.9) um
+     - freeze-signoff
+   * - Power in the analysis, ``test=workload``, TT, estimate
+     - 101.3 mW
+     -
+     - freeze-signoff
+   * - Left to the chip within the 3% limit
+     - 1.13 points (7.9 mV)
+     - 1.01 points (7.1 mV)
+     - freeze-signoff
+
+The limit of 3% per rail holds for the whole path from the bump to the cells,
+and the drops of the levels add. The block used 1.87% of VDD and 1.99% of VSS.
+We therefore take a share of 2.0% per rail for the block and leave 1.0% per
+rail to the chip, for everything between the bump and the block's M9 straps.
+Note that the block was judged against the full 3% in its sign-off run, so
+this split rests on the measured figures and not on a tighter block limit.
+
+The two instances draw about 203 mW between them on that workload at TT. The
+block's share holds only while each instance sees the bumps as modelled.
+
+Clocks
+------
+
+``clk`` (1.0 GHz) enters on M4 at the west edge, 1.98 um from the southwest
+corner. A BUFx16f beside the pin drives a trunk on M6 and M7 to a second
+BUFx16f at the centroid of the compute flops, and the tree is built below it
+(6 to 8 buffers from the pin). It reaches 6,338 flops and the 20 clock pins of
+the macros. ``hclk`` (250 MHz) enters on M5 at the north edge (x = 79.164 um)
+and drives a small tree of 143 flops at the north centre. The two clocks are
+asynchronous in functional mode, and ``clk`` must run at least 2.2 times as
+fast as ``hclk``. Scan shift runs both clocks at 10 ns.
+
+Port budgets count from the mean clock arrival at the block's registers, which
+is midway between the early and late arrivals, averaged over the registers.
+The chip must therefore treat the ``clk`` pin of each instance as a clock sink
+with that mean as its insertion delay. The chip clock tree then reaches the
+``clk`` pin earlier than the equalizers' registers by that much, and the
+block's registers are clocked together with the chip registers. Both instances
+share one layout and present the same figure, so the chip clock tree balances
+the two ``clk`` pins against each other and against the equalizers. Any skew
+that the chip leaves between them comes out of the port budgets. The same
+holds for ``hclk`` against the AHB system, where the budgets are far looser.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 24
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+     - Run
+   * - ``clk`` mean arrival at the registers, the latency to present to the
+       chip clock tree
+     - 259.9 ps
+     - 195.2 ps
+     - 158.4 ps
+     - freeze-signoff
+   * - ``clk`` latest arrival at a flop, with the 5% late derate (insertion
+       delay)
+     - 299.1 ps
+     - 224.5 ps
+     - 182.7 ps
+     - freeze-signoff (SS), our STA (TT, FF)
+   * - ``clk`` spread of late arrivals over the flops (skew)
+     - 36.3 ps
+     - 27.8 ps
+     - 24.0 ps
+     - freeze-signoff (SS), our STA (TT, FF)
+   * - ``clk`` port registers, furthest from the mean
+     - 8.3 ps
+     - 6.9 ps
+     - 6.7 ps
+     - freeze-signoff
+   * - ``hclk`` mean arrival at the registers, the latency to present
+     - 105.9 ps
+     - 75.6 ps
+     - 59.1 ps
+     - freeze-signoff
+   * - ``hclk`` port registers, furthest from the mean
+     - 5.4 ps
+     - 4.7 ps
+     - 4.2 ps
+     - freeze-signoff
+   * - Clock-pin slew, worst
+     -
+     - 44.4 ps
+     -
+     - freeze-signoff
+
+The specification's limits are 350 ps insertion and 80 ps skew at SS. The
+sign-off check holds the port registers within 5% of their clock's period of
+the mean (50 ps for ``clk``). The block was timed with 30 ps setup uncertainty
+on ``clk``, 100 ps on ``hclk``, 8 ps hold uncertainty on both, and 5% OCV on
+cells and nets. Setup at SS had 6.6 ps to spare inside the block and hold at
+FF 14.4 ps (run freeze-signoff).
+
+Resets
+------
+
+The block has two resets. ``rst_n`` resets the compute domain. It is
+asynchronous at the pin and passes a two-flop synchronizer and two registered
+distribution stages inside the block. ``hresetn`` resets the fabric domain
+directly and must be deasserted synchronously to ``hclk`` by the AHB system,
+since it is timed as an AHB-Lite input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Reset
+     - Minimum length
+     - First access accepted after the reset ends
+   * - ``rst_n``
+     - 16 ``clk`` cycles and 4 ``hclk`` cycles
+     - Count the first ``clk`` edge at which ``rst_n`` reads high as edge 1.
+       A sample word is accepted from edge 5, or from edge 6 when the
+       synchronizer takes one more edge. WCMD is refused until STATUS
+       compute ready reads 1, which it does from the second ``hclk`` edge
+       after ``clk`` edge 4. A WCMD whose address phase ends at the third
+       ``hclk`` edge after ``clk`` edge 4 is therefore the first that can
+       be taken. Either synchronizer can add one edge of its clock.
+       Other AHB-Lite transfers continue through ``rst_n``.
+   * - ``hresetn``
+     - 1 ``hclk`` cycle, and 3 ``hclk`` cycles at power-up while ``rst_n``
+       is low
+     - The transfer whose address phase ends at the first ``hclk`` edge at
+       which ``hresetn`` is high is taken. A WCMD in the address phases of
+       the first three such edges gets ERROR. From the fourth edge WCMD is
+       taken once STATUS weight busy is low and compute ready is 1. Weight
+       busy stays high longer while an acknowledge from before the reset
+       returns to idle.
+
+The two resets may be released in either order. What each does alone is given
+in the interface specification, section Resets. A compute reset restarts block
+counting, so a ``rst_n`` of one instance alone puts its blocks out of step
+with those of the other.
+
+To keep the two instances' blocks of 64 subbands aligned, the chip must meet
+the following:
+
+* Both instances take ``rst_n`` from one source, and both read its release
+  high at the same ``clk`` edge. The simplest way is a chip register on
+  ``clk`` that drives both pins, with its path timed to the synchronizers of
+  both instances.
+* ``in_valid`` is low from the start of the reset until edge 6, as the
+  interface specification asks. Edge 5 decides the alignment, because one
+  instance whose synchronizer resolved at once takes a word there while the
+  other may not. Words offered during the reset and at edges 1 to 4 are
+  dropped by the block, and the testbench offers them (``test=resets``).
+* The first word is presented at edge 6 or later, to both instances in the
+  same cycle, and from then on both get exactly the same ``in_valid`` pattern.
+  Blocks are counted in valid words, and the stream has no block marker.
+
+The two instances then emit pair p of every block in the same cycle. The
+control word of each instance changes at a block boundary that its crossing
+decides, so a CTRL write to both may take effect one block apart in the two
+polarizations.
+
+Scan
+----
+
+The block has full scan with 16 chains. Chains 0 to 14 hold the ``clk`` flops
+and chain 15 the ``hclk`` flops, so no chain mixes clocks and there are no
+lockup latches. Chain k (0 to 14) holds the compute flops of the k-th of
+fifteen slices of equal flop count, from west to east. All scan flops are
+``SDFHx1_ASAP7_75t_L``, which has only a QN output, so each flop inverts the
+data that it passes on. Counting the flop next to ``scan_in`` as position 1,
+the flop at position k holds the shifted-in bit inverted k - 1 times, and
+``scan_out`` shows the bit inverted as often as the chain is long. The order
+of the flops in each chain is in the chain description that the flow writes
+beside the routed database (``scan_chains.json``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 24 24
+
+   * - Chains
+     - Clock
+     - Flops
+     - ``scan_out`` against ``scan_in``
+     - Run
+   * - 0, 2, 4, 6, 8, 10, 12
+     - ``clk``
+     - 422
+     - not inverted
+     - freeze-signoff
+   * - 1, 3, 5, 7, 9, 11, 13, 14
+     - ``clk``
+     - 423
+     - inverted
+     - freeze-signoff
+   * - 15
+     - ``hclk``
+     - 143
+     - inverted
+     - freeze-signoff
+
+That is 6,481 flops in all. The scan shift simulation passed through all 16
+chains in run freeze-signoff (866 shift cycles at 10 ns). ``scan_in[15:0]``
+and ``scan_en`` lie on the north edge west of the AHB-Lite pins and
+``scan_out[15:0]`` east of them, chain 0 westmost. ``scan_out`` is tied low in
+the RTL and connected when the chains are stitched after placement, so only
+the hand-off netlist holds the chains, and a chip simulation of scan must use
+it.
+
+``scan_en`` high selects the scan input of each flop and makes the clock gates
+transparent through their SE pins. Shift runs at 100 MHz on both clocks. The
+sign-off modes hold ``scan_en`` constant (0 in ``func``, 1 in ``shift``), so
+its change between shift and capture is not signed off. The flow constraints
+give it 0.4 ns after the ``clk`` mean arrival. On the routed layout it reached
+the latest SE pin 0.39 ns after the pin at SS, and those paths met setup by
+45.7 ps and hold by 113.8 ps (our STA, freeze-signoff database). With 10 ns
+cycles on the tester this leaves ample time. In functional mode ``scan_en``
+must be held low.
+
+Port budgets
+------------
+
+Input delays give the latest (max) and earliest (min) arrival of a signal at
+the pin after the clock edge, counted from the mean clock arrival at the
+block's registers. Output delays give the time that the chip needs after the
+pin before the next edge (max), and the hold that it needs (min). Inputs are
+driven by ``BUFx2_ASAP7_75t_R`` and outputs loaded with 3 fF in these budgets,
+so the chip should buffer near the pins. All figures in ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 8 14 14 14
+
+   * - Interface
+     - Ports
+     - Clock
+     - ``func`` input min, max
+     - ``func`` output min, max
+     - ``shift`` min, max
+   * - Samples
+     - ``in_*``
+     - ``clk``
+     - 0, 0.4
+     -
+     - 0, 4.0
+   * - Bins
+     - ``out_*``
+     - ``clk``
+     -
+     - 0, 0.5
+     - 0, 4.0
+   * - AHB-Lite inputs
+     - ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
+       ``hwdata``, ``hready``
+     - ``hclk``
+     - 0, 1.8
+     -
+     - 0, 4.0
+   * - AHB-Lite outputs
+     - ``hrdata``, ``hreadyout``, ``hresp``
+     - ``hclk``
+     -
+     - 0, 1.8
+     - 0, 4.0
+   * - Chains 0 to 14
+     - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - 0, 0.4
+     - 0, 0.4
+     - 0, 4.0
+   * - Chain 15
+     - ``scan_in[15]``, ``scan_out[15]``
+     - ``hclk``
+     - 0, 1.6
+     - 0, 1.6
+     - 0, 4.0
+   * - Scan enable
+     - ``scan_en``
+     -
+     - held at 0
+     -
+     - held at 1
+   * - Compute reset
+     - ``rst_n``
+     - none
+     - at most 1.0 from the pin to the synchronizer, no hold check
+     -
+     - as ``func``
+
+Paths between ``clk`` and ``hclk`` are held to one period of the faster clock
+(1.0 ns in ``func``, 10 ns in ``shift``) with no hold check. In run
+freeze-signoff the worst output setup slack on the bins was +214.6 ps at SS
+(``out_a_q[3]``), and the worst hold slack on an input was +19.5 ps at SS
+(``scan_in[14]``).
+
+Hand-off views
+--------------
+
+``make views`` builds the hand-off views of the frozen design into
+``build/views/iqc/`` and those of the leakage-recovery ECO into
+``build/views/iqc_eco/``, from the routed databases of the same checkout. The
+target is new, and its file list may still change. The ECO has not been run
+yet, so ``build/views/iqc_eco/`` can only be built once it has.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 46
+
+   * - View
+     - Files in each folder
+     - Contents
+   * - Layout
+     - ``iqc.gds``
+     - The routed block. The ten ``fakeregfile_32x46`` cells are empty,
+       because the kit has no layout for them.
+   * - Abstract
+     - ``iqc.lef``
+     - Outline, signal pins on M4 and M5, supply pins on M9, obstructions
+   * - Timing
+     - ``iqc_SS.lib``, ``iqc_TT.lib``, ``iqc_FF.lib``
+     - Timing models of the block at each corner (SS is 0.63 V, 100 C)
+   * - Netlist
+     - ``iqc.v``
+     - Final netlist with scan chains, clock tree and repair buffers
+   * - Parasitics
+     - one SPEF for each of SS, TT and FF
+     - Extracted from the routed database. ASAP7 has one set of extraction
+       rules, so the corners differ in their cell libraries only.
+   * - Constraints
+     - ``iqc_func.sdc``, ``iqc_shift.sdc``
+     - The functional and shift modes as signed off
+
+The ECO swaps cells with slack to RVT on the frozen database, so its outline,
+pins and supply straps are to stay those of the frozen design.
+
+Estimates
+---------
+
+* Every path through a macro rests on the register file's only timing view,
+  which is typical. It is used at all corners with a derate of 10% instead of
+  5%, so setup and hold at the macros are estimates. Their 50 ps input hold
+  took most of the 5,867 hold buffers that repair inserted after the clock
+  tree (run freeze-signoff).
+* Power and IR drop count each macro at its Liberty power plus the
+  specification's 2.5 mW, 8.0 mW a macro and 80.1 mW of the 101.3 mW in all
+  (run freeze-signoff). A macro's power is only what its Liberty file and that
+  addition give, so both figures are estimates. They are likely high, because
+  the specification's 2.5 mW is meant as a macro's whole power.
+* The drop is static, at TT, on the activity of one workload run without cell
+  delays, so glitches are left out. Current density was not judged.
+
+Not checked
+-----------
+
+* Flat timing at the chip level was not run, since there is no chip level
+  here. The sign-off run does not compare the block's Liberty views with its
+  layout.
+* Two instances together were never simulated. The testbench holds one
+  instance, and the alignment rules under Resets follow from the RTL and from
+  the single-instance reset tests.
+* DRC ran the KLayout deck of the flow on 40 of the die's 200 windows, drawn
+  by the sign-off command, and no other draw was run on this layout. 34,960
+  markers in 17 rules that stock blocks break too were not judged. The macros,
+  with no layout, were taken as their LEF pins.
+* LVS traced the metal and vias of the GDS to the pins, supplies included, but
+  ASAP7 has no LVS deck, so no device was extracted, and the macros are black
+  boxes.
+* Antennas were not checked, because the kit has no antenna rules.
+* The switch of ``scan_en`` between shift and capture is covered only by our
+  STA above, not by a sign-off mode.
+* Clock-path slew was judged at TT only (44.4 ps, limit 60 ps), since our
+  constraints set no clock-path transition limit.

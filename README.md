@@ -74,10 +74,10 @@ The test command is
     make ci
 
 which `.ci/run` calls after it has installed what it needs. It runs the
-sign-off command's lock, design, bench and mutants checks, the flow through
-global placement with its own checks (constraints that match nothing,
-unconstrained endpoints, illegal macros, unconnected supplies), the early
-sign-off run on the placed database, the floorplan and scan check with
+sign-off command's lock, design, bench, coverage and mutants checks, the
+flow through global placement with its own checks (constraints that match
+nothing, unconstrained endpoints, illegal macros, unconnected supplies), the
+early sign-off run on the placed database, the floorplan and scan check with
 its fault demonstration, and `scripts/own_faults.sh`, which gives each of
 the project's own sign-off scripts its bad inputs and fails unless every one
 is caught (also `make own-faults`; output in `runs/own_faults.txt`). It takes about 13 minutes on twelve cores.
