@@ -134,14 +134,32 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
+# LEAKAGE RECOVERY AND HAND-OFF VIEWS
+include eco/eco.mk
+include views/views.mk
+
 # SIGN-OFF
+# Both levels are signed off side by side once both are built, then the own
+# scripts run on each and the hand-off views are written and read back.
 # Every check runs, and the target fails at the end if any of them failed.
-signoff: $(RESULTS)/6_final.gds $(REPORTS)/route_timing.txt $(REPORTS)/route.png
+# SIGNOFF_FLAGS=--release applies the release bars to both runs.
+SIGNOFF_FLAGS =
+signoff: $(RESULTS)/6_final.gds $(REPORTS)/route_timing.txt $(REPORTS)/route.png $(ECO_RESULTS)/6_final.gds
+	mkdir -p build/own
 	status=0; \
-	signoff run signoff/iqc.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/iqc_eco.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) > build/own/signoff_iqc_eco.log 2>&1 & \
+	eco_run=$$!; \
+	signoff run signoff/iqc.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$eco_run || status=1; \
+	cat build/own/signoff_iqc_eco.log; \
 	bash scripts/own_xcheck.sh || status=1; \
 	python3 scripts/own_scan_shift.py $(RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.json || status=1; \
+	python3 scripts/own_scan_shift.py $(ECO_RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.json \
+	  --build build/own/scan_eco || status=1; \
 	IQC_ODB=$(RESULTS)/6_final.odb openroad -exit -no_splash scripts/own_measure.tcl || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	bash scripts/own_faults.sh views || status=1; \
 	exit $$status
 
 # CI
@@ -153,7 +171,7 @@ ci:
 
 # Each own script on its bad inputs: every case must fail, naming its item.
 own-faults: $(RESULTS)/3_3_place_gp.odb
-	IQC_PLACED_ODB=$(RESULTS)/3_3_place_gp.odb bash scripts/own_faults.sh xcheck scan measure
+	IQC_PLACED_ODB=$(RESULTS)/3_3_place_gp.odb bash scripts/own_faults.sh xcheck scan measure leakage
 
 # Through global placement, then the checks that stop a landing.
 ci-flow: $(RESULTS)/3_3_place_gp.odb

@@ -2,7 +2,7 @@ Constance-IQC integration notes
 ===============================
 
 Constance-IQC is delivered as one hard block, ``iqc``, hardened flat on ASAP7
-at 1.0 GHz. It contains about 65,500 cells (65,537 in run freeze-signoff) and
+at 1.0 GHz. It contains about 61,300 cells (61,265 in run closure-signoff) and
 ten ``fakeregfile_32x46`` macros in a row along its south edge. Samples from
 the deskew block enter on the west edge, corrected bins leave on the east edge
 to the per-subcarrier equalizers, and the AHB-Lite slave and the scan ports
@@ -14,8 +14,10 @@ share no logic, and each instance has a separate AHB-Lite slave, scan chains
 and supply pins. What the ports do is given in the interface specification,
 and the block's structure, floorplan and clocking in the specification.
 
-Figures below come from the routed layout of run freeze-signoff (commit
-7351620), which ended in SIGNOFF PASS. Each table names the run in its last
+Figures below come from the routed layout of run closure-signoff, the
+closed design, which ended in SIGNOFF PASS. Its floorplan, pins and supply
+straps are those of run freeze-signoff (commit 7351620), and figures that
+only that run measured name it. Each table names the run in its last
 column. "Our STA" marks a figure that we measured for these notes on the
 database and extracted parasitics of that run, with the functional
 constraints, because the sign-off report does not print it.
@@ -216,24 +218,24 @@ chip's feed.
      - VSS
      - Run
    * - Static drop inside the block, at TT (0.70 V), estimate
-     - 1.87% (13.1 mV)
+     - 1.88% (13.2 mV)
      - 1.99% (13.9 mV)
-     - freeze-signoff
+     - closure-signoff
    * - Worst point
      - P2 macro, (98.5, 10.7) um
      - W2 macro, (164.6, 9.9) um
-     - freeze-signoff
+     - closure-signoff
    * - Power in the analysis, ``test=workload``, TT, estimate
-     - 101.3 mW
+     - 100.6 mW
      -
-     - freeze-signoff
+     - closure-signoff
    * - Left to the chip within the 3% limit
-     - 1.13 points (7.9 mV)
+     - 1.12 points (7.8 mV)
      - 1.01 points (7.1 mV)
-     - freeze-signoff
+     - closure-signoff
 
 The limit of 3% per rail holds for the whole path from the bump to the cells,
-and the drops of the levels add. The block used 1.87% of VDD and 1.99% of VSS.
+and the drops of the levels add. The block used 1.88% of VDD and 1.99% of VSS.
 We therefore take a share of 2.0% per rail for the block and leave 1.0% per
 rail to the chip, for everything between the bump and the block's M9 straps.
 Note that the block was judged against the full 3% in its sign-off run, so
@@ -276,48 +278,48 @@ holds for ``hclk`` against the AHB system, where the budgets are far looser.
      - Run
    * - ``clk`` mean arrival at the registers, the latency to present to the
        chip clock tree
-     - 259.9 ps
-     - 195.2 ps
-     - 158.4 ps
-     - freeze-signoff
+     - 259.3 ps
+     - 194.8 ps
+     - 158.1 ps
+     - closure-signoff
    * - ``clk`` latest arrival at a flop, with the 5% late derate (insertion
        delay)
-     - 299.1 ps
-     - 224.5 ps
-     - 182.7 ps
-     - freeze-signoff (SS), our STA (TT, FF)
+     - 302.0 ps
+     - 227.2 ps
+     - 184.9 ps
+     - closure-signoff, ``scripts/clock_corners.tcl``
    * - ``clk`` spread of late arrivals over the flops (skew)
-     - 36.3 ps
-     - 27.8 ps
-     - 24.0 ps
-     - freeze-signoff (SS), our STA (TT, FF)
+     - 40.5 ps
+     - 30.9 ps
+     - 26.5 ps
+     - closure-signoff, ``scripts/clock_corners.tcl``
    * - ``clk`` port registers, furthest from the mean
-     - 8.3 ps
-     - 6.9 ps
-     - 6.7 ps
-     - freeze-signoff
+     - 8.7 ps
+     - 7.1 ps
+     - 6.8 ps
+     - closure-signoff
    * - ``hclk`` mean arrival at the registers, the latency to present
-     - 105.9 ps
-     - 75.6 ps
-     - 59.1 ps
-     - freeze-signoff
+     - 106.0 ps
+     - 75.8 ps
+     - 59.2 ps
+     - closure-signoff
    * - ``hclk`` port registers, furthest from the mean
-     - 5.4 ps
-     - 4.7 ps
-     - 4.2 ps
-     - freeze-signoff
+     - 5.6 ps
+     - 4.9 ps
+     - 4.4 ps
+     - closure-signoff
    * - Clock-pin slew, worst
      -
-     - 44.4 ps
+     - 43.9 ps
      -
-     - freeze-signoff
+     - closure-signoff
 
 The specification's limits are 350 ps insertion and 80 ps skew at SS. The
 sign-off check holds the port registers within 5% of their clock's period of
 the mean (50 ps for ``clk``). The block was timed with 30 ps setup uncertainty
 on ``clk``, 100 ps on ``hclk``, 8 ps hold uncertainty on both, and 5% OCV on
-cells and nets. Setup at SS had 6.6 ps to spare inside the block and hold at
-FF 14.4 ps (run freeze-signoff).
+cells and nets. Setup at SS had 3.4 ps to spare inside the block and hold at
+FF 6.4 ps (run closure-signoff).
 
 Resets
 ------
@@ -517,15 +519,16 @@ freeze-signoff the worst output setup slack on the bins was +214.6 ps at SS
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views of the frozen design into
+``make views`` builds the hand-off views of the closed design into
 ``build/views/iqc/`` and those of the leakage-recovery ECO into
-``build/views/iqc_eco/``, from the routed databases of the same checkout. The
-target is new, and its file list may still change. The ECO has not been run
-yet, so ``build/views/iqc_eco/`` can only be built once it has.
+``build/views/iqc_eco/``, from the routed databases of the same checkout,
+and reads each view back with the tool that would use it
+(``views_check.txt`` in each folder). ``make signoff`` builds them after both
+sign-off runs. Views are built, never committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 34 46
+   :widths: 22 30 48
 
    * - View
      - Files in each folder
@@ -536,35 +539,53 @@ yet, so ``build/views/iqc_eco/`` can only be built once it has.
        because the kit has no layout for them.
    * - Abstract
      - ``iqc.lef``
-     - Outline, signal pins on M4 and M5, supply pins on M9, obstructions
+     - Outline, signal pins on M4 and M5, supply pins VDD and VSS on the 36
+       M9 straps of each, obstructions on M1 to M8 (M8 holds the block's
+       own straps)
    * - Timing
      - ``iqc_SS.lib``, ``iqc_TT.lib``, ``iqc_FF.lib``
-     - Timing models of the block at each corner (SS is 0.63 V, 100 C)
+     - Timing models, each written in a session with only its corner loaded
+       and from constraints without a driving cell. The models are nominal:
+       the chip's own derates apply to their arcs.
+   * - Timing, shortest outputs
+     - ``iqc_SS_min.lib``, ``iqc_TT_min.lib``, ``iqc_FF_min.lib``
+     - The same models with each output at its shortest clock to output,
+       for ``read_liberty -min``. OpenSTA writes only the longest, which
+       would make hold at the block's outputs optimistic by up to 315 ps
+       at SS.
    * - Netlist
      - ``iqc.v``
-     - Final netlist with scan chains, clock tree and repair buffers
+     - Final netlist with scan chains, clock tree and repair cells
    * - Parasitics
-     - one SPEF for each of SS, TT and FF
+     - ``iqc.spef``
      - Extracted from the routed database. ASAP7 has one set of extraction
-       rules, so the corners differ in their cell libraries only.
+       rules, so the one file serves SS, TT and FF, and it equals the
+       sign-off command's extraction at each corner apart from its header.
    * - Constraints
      - ``iqc_func.sdc``, ``iqc_shift.sdc``
-     - The functional and shift modes as signed off
+     - The functional and shift modes as signed off, written out by OpenSTA
+       with the port budgets' reference pins named, so that they source
+       nothing. They need the flat netlist and parasitics.
 
-The ECO swaps cells with slack to RVT on the frozen database, so its outline,
-pins and supply straps are to stay those of the frozen design.
+Read back against the block's own timing on its netlist and SPEF, the models
+give the input checks within 2 ps and the outputs' clock to output 4 to
+10 ps longer than the flat figure, because the model takes the output
+buffer's delay at a lumped load. Hold at the block's outputs is therefore
+optimistic by up to about 10 ps at SS and 5 ps at FF, and the chip should
+keep that much margin there. The ECO keeps outline, pins and supply straps,
+so both levels share one abstract in all but name.
 
 Estimates
 ---------
 
 * Every path through a macro rests on the register file's only timing view,
   which is typical. It is used at all corners with a derate of 10% instead of
-  5%, so setup and hold at the macros are estimates. Their 50 ps input hold
-  took most of the 5,867 hold buffers that repair inserted after the clock
-  tree (run freeze-signoff).
+  5%, so setup and hold at the macros are estimates. The worst hold at a
+  macro input is within a few picoseconds of the block's worst, so a faster
+  real macro view could need hold delay there.
 * Power and IR drop count each macro at its Liberty power plus the
-  specification's 2.5 mW, 8.0 mW a macro and 80.1 mW of the 101.3 mW in all
-  (run freeze-signoff). A macro's power is only what its Liberty file and that
+  specification's 2.5 mW, 8.0 mW a macro and 80.1 mW of the 100.6 mW in all
+  (run closure-signoff). A macro's power is only what its Liberty file and that
   addition give, so both figures are estimates. They are likely high, because
   the specification's 2.5 mW is meant as a macro's whole power.
 * The drop is static, at TT, on the activity of one workload run without cell

@@ -1,15 +1,29 @@
 name,figure,value
 iqc,bench_cycles_per_block,32
-iqc,cell_area_um2,8504.7
+iqc,cell_area_um2,8240.11
 iqc,core_area_um2,16951.4
 iqc,die_area_um2,18168
 iqc,excepted_endpoints,332
 iqc,exceptions,14
-iqc,hold_slack_ns,0.014416
+iqc,hold_slack_ns,0.006443
 iqc,max_delays_ns,11
 iqc,period_ns,1
-iqc,power_mw,101.267
-iqc,setup_slack_ns,0.00664
+iqc,power_mw,100.64
+iqc,setup_slack_ns,0.003441
 iqc,synth_cells,59784
 iqc,timed_endpoints,27704
-iqc,wire_length_um,228580
+iqc,wire_length_um,226124
+iqc_eco,bench_cycles_per_block,32
+iqc_eco,cell_area_um2,8240.11
+iqc_eco,core_area_um2,16951.4
+iqc_eco,die_area_um2,18168
+iqc_eco,excepted_endpoints,332
+iqc_eco,exceptions,14
+iqc_eco,hold_slack_ns,0.010377
+iqc_eco,max_delays_ns,11
+iqc_eco,period_ns,1
+iqc_eco,power_mw,100.147
+iqc_eco,setup_slack_ns,0.003037
+iqc_eco,synth_cells,59784
+iqc_eco,timed_endpoints,27704
+iqc_eco,wire_length_um,226124

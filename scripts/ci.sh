@@ -53,10 +53,12 @@ finish flow
 # PLACED DESIGN
 if [ -f "$placed" ]; then
   start early signoff run signoff/iqc.toml -j 4 --early "$placed" --out build/signoff/iqc.ci-early
+  start early_eco signoff run signoff/iqc_eco.toml -j 2 --early "$placed" --out build/signoff/iqc_eco.ci-early
   start floorplan env IQC_PLACED_ODB="$placed" openroad -exit -no_splash scripts/check_floorplan.tcl
   start floorplan_fault bash scripts/check_floorplan_fault.sh "$placed"
-  start own_faults env IQC_PLACED_ODB="$placed" bash scripts/own_faults.sh xcheck scan measure
+  start own_faults env IQC_PLACED_ODB="$placed" bash scripts/own_faults.sh xcheck scan measure leakage
   finish early
+  finish early_eco
   finish floorplan
   finish floorplan_fault
   finish own_faults

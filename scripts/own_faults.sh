@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Usage: scripts/own_faults.sh [xcheck|scan|measure]...
+# Usage: scripts/own_faults.sh [xcheck|scan|measure|leakage|views]...
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -54,6 +54,19 @@ measure_faults() {
   expect_failure measure_loose_limit "FAIL  inputs: limits file loosens clock_skew_max_ps" \
     env IQC_ODB="$placed" IQC_LIMITS="$build/loose_limits.txt" IQC_MEASURE_REPORT="$build/measure_loose.txt" \
     openroad -exit -no_splash scripts/own_measure.tcl
+}
+
+# LEAKAGE
+# The placed database stands for both sides, so nothing is recovered, and an
+# ECO database that is missing stops the check.
+leakage_faults() {
+  local placed=${IQC_PLACED_ODB:-build/flow/results/asap7/iqc/base/3_place.odb}
+  expect_failure leakage_not_recovered "FAIL  leakage_recovered: standard-cell leakage" \
+    env IQC_BEFORE_ODB="$placed" IQC_AFTER_ODB="$placed" IQC_REPORT="$build/leakage_same.txt" \
+    openroad -exit -no_splash scripts/own_leakage.tcl
+  expect_failure leakage_missing_database "FAIL  leakage_recovered: .* does not exist" \
+    env IQC_BEFORE_ODB="$placed" IQC_AFTER_ODB="$build/missing.odb" IQC_REPORT="$build/leakage_missing.txt" \
+    openroad -exit -no_splash scripts/own_leakage.tcl
 }
 
 # SCAN SHIFT
@@ -123,6 +136,29 @@ PYTHON
     scripts/own_scan_shift.py "$example/netlist.v" --chains "$example/wrong_inversion.json" --build "$build/scan_bad"
   expect_failure scan_swapped_flops "FAIL own_scan_shift" \
     scripts/own_scan_shift.py "$example/netlist.v" --chains "$example/swapped_flops.json" --build "$build/scan_bad"
+}
+
+# VIEWS
+# A copy of the closed design's hand-off views whose SS Liberty model is cut
+# off halfway. It needs the views of make views-base.
+views_faults() {
+  local views=${IQC_VIEWS:-build/views/iqc}
+  local odb=${IQC_VIEWS_ODB:-build/flow/results/asap7/iqc/base/6_final.odb}
+  local copy=$build/views_truncated
+  if [ ! -s "$views/iqc_SS.lib" ]; then
+    echo "MISSED  views_truncated_liberty: no views in $views, run make views-base first"
+    status=1
+    return
+  fi
+  rm -rf "$copy"
+  mkdir -p "$copy"
+  for view in "$views"/iqc*; do
+    ln -s "$(realpath "$view")" "$copy/"
+  done
+  rm "$copy/iqc_SS.lib"
+  head -c $(( $(stat -c %s "$views/iqc_SS.lib") / 2 )) "$views/iqc_SS.lib" > "$copy/iqc_SS.lib"
+  expect_failure views_truncated_liberty "FAIL  model_SS" \
+    env VIEWS_SEQUENTIAL="$(realpath "$views/../liberty")" bash views/check_views.sh "$copy" "$odb"
 }
 
 for group in "${@:-xcheck}"; do

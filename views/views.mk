@@ -1,0 +1,78 @@
+# HAND-OFF VIEWS
+# Each level's views are written from its final database into
+# build/views/LEVEL and read back by views/check_views.sh, which writes
+# views_check.txt there and fails on any missing view or difference.
+VIEWS = $(CURDIR)/build/views
+VIEWS_ECO_RESULTS = $(FLOW_BUILD)/results/asap7/iqc/eco
+VIEWS_SCRIPTS = views/libraries.tcl
+VIEWS_OPENROAD = FLOW_HOME=$(FLOW_HOME) VIEWS_SEQUENTIAL=$(VIEWS)/liberty openroad -no_splash -exit -threads 1
+
+.PHONY: views views-base views-eco
+
+views: views-base views-eco
+
+# The ICG cells' clock arcs carry a condition under which OpenSTA passes no
+# clock edge once SE or ENA is held at 1, which leaves the registers behind
+# the clock gates untimed in shift mode. The run-time copies drop it.
+$(VIEWS)/liberty/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	mkdir -p $(@D)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+
+VIEWS_SEQUENTIAL_COPIES = $(foreach corner,SS TT FF,$(foreach vt,RVT LVT SLVT, \
+  $(VIEWS)/liberty/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+# One level's views: $(1) is the level, $(2) its results folder. The
+# parasitics are the final report's extraction, which is the one RC set of
+# the kit and equals sign-off's at every corner.
+define views_level
+$(VIEWS)/$(1)/iqc.gds: $(2)/6_final.gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS)/$(1)/iqc.v: $(2)/6_final.v
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS)/$(1)/iqc.spef: $(2)/6_final.spef
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS)/$(1)/iqc.lef: $(2)/6_final.odb views/abstract.tcl
+	mkdir -p $$(@D)/logs
+	VIEWS_ODB=$$< VIEWS_LEF=$$@ openroad -no_splash -exit views/abstract.tcl > $$(@D)/logs/$$(@F).log 2>&1 \
+	  || (tail $$(@D)/logs/$$(@F).log; exit 1)
+
+$(VIEWS)/$(1)/iqc_%.sdc: $(2)/6_final.odb $(2)/6_final.spef views/constraints.tcl $(VIEWS_SCRIPTS) \
+    constraints/iqc_%.sdc constraints/iqc_flow.sdc $(VIEWS_SEQUENTIAL_COPIES)
+	mkdir -p $$(@D)/logs
+	VIEWS_ODB=$$< VIEWS_SPEF=$(2)/6_final.spef VIEWS_SDC=$(CURDIR)/constraints/iqc_$$*.sdc \
+	  VIEWS_OUTPUT=$$@ $(VIEWS_OPENROAD) views/constraints.tcl > $$(@D)/logs/$$(@F).log 2>&1 \
+	  || (tail $$(@D)/logs/$$(@F).log; exit 1)
+
+$(1)_VIEWS = $(addprefix $(VIEWS)/$(1)/,iqc.gds iqc.v iqc.spef iqc.lef iqc_func.sdc iqc_shift.sdc \
+  iqc_SS.lib iqc_TT.lib iqc_FF.lib iqc_SS_min.lib iqc_TT_min.lib iqc_FF_min.lib)
+endef
+
+# One corner's Liberty views, $(3), of a level: the model and its copy with
+# the shortest clock-to-output, for OpenSTA's read_liberty -max and -min.
+define views_model
+$(VIEWS)/$(1)/iqc_$(3).lib $(VIEWS)/$(1)/iqc_$(3)_min.lib &: $(2)/6_final.odb $(2)/6_final.spef \
+    views/timing_model.tcl $(VIEWS_SCRIPTS) constraints/iqc_func.sdc constraints/iqc_flow.sdc $(VIEWS_SEQUENTIAL_COPIES)
+	mkdir -p $(VIEWS)/$(1)/logs
+	VIEWS_CORNER=$(3) VIEWS_ODB=$(2)/6_final.odb VIEWS_SPEF=$(2)/6_final.spef \
+	  VIEWS_SDC=$(CURDIR)/constraints/iqc_func.sdc VIEWS_LIBERTY=$(VIEWS)/$(1)/iqc_$(3).lib \
+	  $(VIEWS_OPENROAD) views/timing_model.tcl > $(VIEWS)/$(1)/logs/iqc_$(3).lib.log 2>&1 \
+	  || (tail $(VIEWS)/$(1)/logs/iqc_$(3).lib.log; exit 1)
+endef
+
+$(eval $(call views_level,iqc,$(RESULTS)))
+$(eval $(call views_level,iqc_eco,$(VIEWS_ECO_RESULTS)))
+$(foreach corner,SS TT FF,$(eval $(call views_model,iqc,$(RESULTS),$(corner))))
+$(foreach corner,SS TT FF,$(eval $(call views_model,iqc_eco,$(VIEWS_ECO_RESULTS),$(corner))))
+
+# The read-back runs on every call, and its report stays in place when it fails.
+views-base: $(iqc_VIEWS)
+	FLOW_HOME=$(FLOW_HOME) VIEWS_SEQUENTIAL=$(VIEWS)/liberty bash views/check_views.sh $(VIEWS)/iqc $(RESULTS)/6_final.odb
+
+views-eco: $(iqc_eco_VIEWS)
+	FLOW_HOME=$(FLOW_HOME) VIEWS_SEQUENTIAL=$(VIEWS)/liberty bash views/check_views.sh $(VIEWS)/iqc_eco $(VIEWS_ECO_RESULTS)/6_final.odb
