@@ -600,10 +600,12 @@ Not checked
 * Two instances together were never simulated. The testbench holds one
   instance, and the alignment rules under Resets follow from the RTL and from
   the single-instance reset tests.
-* DRC ran the KLayout deck of the flow on 40 of the die's 200 windows, drawn
-  by the sign-off command, and no other draw was run on this layout. 34,960
-  markers in 17 rules that stock blocks break too were not judged. The macros,
-  with no layout, were taken as their LEF pins.
+* DRC ran the KLayout deck of the flow on 40 of the die's 200 windows a
+  draw, drawn by the sign-off command, and five draws on the closed layout
+  passed (run closure-signoff and four more draws). Windows of different
+  draws may coincide, and windows never drawn were not checked. About 35,000
+  markers in 16 to 18 rules that stock blocks break too were not judged.
+  The macros, with no layout, were taken as their LEF pins.
 * LVS traced the metal and vias of the GDS to the pins, supplies included, but
   ASAP7 has no LVS deck, so no device was extracted, and the macros are black
   boxes.

@@ -192,8 +192,9 @@ is therefore 2, the nearest, and the planned size is corrected to about
 FFT (about 27,000 cells) and the adaptation engine (about 12,000) are the
 units furthest above their estimates. Nothing is padded or cut, and the
 outline is sized from the measured cell area. The routed design of run
-freeze-signoff had 65,537 cells, of which 5,867 were hold buffers, and the
-closed design has fewer (see Hold repair).
+freeze-signoff had 65,537 cells, of which 5,867 were hold buffers. The
+closed design (run closure-signoff) has 61,265, of which 1,584 are hold
+cells (see Hold repair).
 
 Pipeline and stalls
 ~~~~~~~~~~~~~~~~~~~
@@ -448,3 +449,9 @@ hold repair alone and barred again before anything else runs, and the
 repair takes ``HB4xp67_ASAP7_75t_R``, the most delay per area, so an
 endpoint that is far short needs one cell where it needed a string of
 buffers.
+
+The same estimate judges slew. Routing raised the slew at the scan-out
+buffer of chain 0, whose last flop lies 110 um from its pin, by 16% over the
+placement estimate (304 ps to 352 ps against the 320 ps limit at SS), once
+no hold buffer broke that wire. The tree stage therefore repairs each net
+to 80% of its slew limit (``SLEW_MARGIN`` 20).

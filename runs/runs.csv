@@ -14,3 +14,7 @@ third-pass,17cfd78,sign-off,5.8,0.0,10.2,0,0,8464.6,65130,whole sign-off run SIG
 clean-signoff,80e532a,sign-off,5.8,0.0,10.2,0,0,8464.6,65130,make signoff from a clean checkout: whole flow and whole sign-off run SIGNOFF PASS and own scripts pass; figures equal third-pass; routed database byte-identical
 freeze-signoff,7351620,sign-off,6.6,0.0,14.4,0,0,8504.7,65537,make signoff from a clean checkout after the WCMD guard fix: whole flow and whole sign-off run SIGNOFF PASS and own scripts pass; insertion 299.1 ps and skew 36.3 ps (own); IR 1.87% and 1.99%; clock-pin slew 44.4 ps at TT
 freeze-record,f351518,sign-off,6.6,0.0,14.4,0,0,8504.7,65537,whole sign-off run --record on the layout of freeze-signoff in the working checkout: SIGNOFF PASS with the lock check passing; figures written to runs/signoff.csv
+hold-trial-12,a40a3c6,clock tree,10.6,,10.6,,,,,tree stage only at HOLD_SLACK_MARGIN 12 with the RVT delay cells for hold: 1584 hold cells for 1681 endpoints (1859 without the delay cells); flow estimate
+closure-1,bf7f491,sign-off,8.8,0.0,6.9,0,0,8238.7,61254,working tree before the slew margin of bf7f491: make signoff; SIGNOFF FAIL on electrical (scan_out_buffer_0/A 352.2 ps at SS; limit 320) and record (cell area moved); 1584 hold cells
+closure-signoff,05cb1cf,sign-off,3.4,0.0,6.4,0,0,8240.1,61265,working tree that became 05cb1cf: whole sign-off run with --record SIGNOFF PASS and own scripts pass; 1584 hold cells; insertion 302.0 ps and skew 40.5 ps (own); IR 1.88% and 1.99%; clock-pin slew 43.9 ps at TT
+eco-signoff,05cb1cf,sign-off (iqc_eco),3.0,0.0,10.4,0,0,8240.1,61265,make eco on the closed database then whole sign-off run of iqc_eco with --record SIGNOFF PASS with frozen passing; 15981 cells swapped; RVT 91.6% and SLVT 0.3% (own); standard-cell leakage at TT 41.82 to 15.26 uW (own)
