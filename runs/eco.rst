@@ -37,8 +37,8 @@ Results
 ================================== ============ ============ ============
 Item                               Limit        Before       After
 ================================== ============ ============ ============
-RVT share of cells (own)           at least 35% 66.4%        91.6%
-LVT share of cells (own)                        32.9%        8.0%
+RVT share of cells (own)           at least 35% 65.6%        91.6%
+LVT share of cells (own)                        33.6%        8.0%
 SLVT share of cells (own)          at most 25%  0.8%         0.3%
 standard-cell leakage, TT (own)                 41.82 uW     15.26 uW
 standard-cell leakage, TT                       44.8 uW      16.6 uW

@@ -18,3 +18,5 @@ hold-trial-12,a40a3c6,clock tree,10.6,,10.6,,,,,tree stage only at HOLD_SLACK_MA
 closure-1,bf7f491,sign-off,8.8,0.0,6.9,0,0,8238.7,61254,working tree before the slew margin of bf7f491: make signoff; SIGNOFF FAIL on electrical (scan_out_buffer_0/A 352.2 ps at SS; limit 320) and record (cell area moved); 1584 hold cells
 closure-signoff,05cb1cf,sign-off,3.4,0.0,6.4,0,0,8240.1,61265,working tree that became 05cb1cf: whole sign-off run with --record SIGNOFF PASS and own scripts pass; 1584 hold cells; insertion 302.0 ps and skew 40.5 ps (own); IR 1.88% and 1.99%; clock-pin slew 43.9 ps at TT
 eco-signoff,05cb1cf,sign-off (iqc_eco),3.0,0.0,10.4,0,0,8240.1,61265,make eco on the closed database then whole sign-off run of iqc_eco with --record SIGNOFF PASS with frozen passing; 15981 cells swapped; RVT 91.6% and SLVT 0.3% (own); standard-cell leakage at TT 41.82 to 15.26 uW (own)
+release-1.0,05cb1cf,sign-off (iqc and iqc_eco),3.4,0.0,6.4,0,0,8240.1,61265,make signoff SIGNOFF_FLAGS=--release from a clean clone beside the locked limits: both levels SIGNOFF PASS with the release bars (iqc 29 passed and iqc_eco 30 with lock goals and record); own scripts pass on both; views built and read back; databases and netlists byte-identical to closure-signoff and eco-signoff; iqc_eco setup 3.0 ps and hold 10.4 ps
+release-record,05cb1cf,sign-off (iqc and iqc_eco),3.4,0.0,6.4,0,0,8240.1,61265,whole sign-off runs of both levels with --record on the release clone's layouts (own output folders): SIGNOFF PASS both; runs/signoff.csv rewritten unchanged
