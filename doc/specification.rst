@@ -410,6 +410,12 @@ own slack. Shift mode is not timed in the ECO, because its setup has over
 functional ones, and neither is TT, which lies between the two corners.
 Sign-off times all of them on the result.
 
+On the closed database (run eco-signoff) the ECO swapped 15,981 cells,
+6,002 of them flops, and left 4,921 LVT and 196 SLVT cells where the slack
+ran out. RVT rose from 65.6% to 91.6% of cells, and standard-cell leakage
+at TT fell from 41.82 uW to 15.26 uW, with setup at SS at +3.0 ps and hold
+at FF at +10.4 ps in sign-off (``runs/eco.rst``).
+
 Timing budget
 -------------
 
