@@ -137,27 +137,41 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 # LEAKAGE RECOVERY AND HAND-OFF VIEWS
 include eco/eco.mk
 include views/views.mk
+include compact/compact.mk
 
 # SIGN-OFF
-# Both levels are signed off side by side once both are built, then the own
-# scripts run on each and the hand-off views are written and read back.
-# Every check runs, and the target fails at the end if any of them failed.
-# SIGNOFF_FLAGS=--release applies the release bars to both runs.
+# The three levels are signed off side by side once all are built, then the
+# own scripts run on each, the released levels are compared with release
+# 1.0, and the hand-off views are written and read back. Every check runs,
+# and the target fails at the end if any of them failed.
+# SIGNOFF_FLAGS=--release applies the release bars to the three runs.
 SIGNOFF_FLAGS =
-signoff: $(RESULTS)/6_final.gds $(REPORTS)/route_timing.txt $(REPORTS)/route.png $(ECO_RESULTS)/6_final.gds
+RELEASED_FILES = base/1_2_yosys.v base/6_final.odb base/6_final.v base/6_final.spef base/6_final.gds \
+  eco/6_final.odb eco/6_final.v eco/6_final.spef eco/6_final.gds
+
+signoff: $(RESULTS)/6_final.gds $(REPORTS)/route_timing.txt $(REPORTS)/route.png $(ECO_RESULTS)/6_final.gds \
+  $(COMPACT_RESULTS)/6_final.gds $(COMPACT_REPORTS)/route_timing.txt $(COMPACT_REPORTS)/route.png \
+  $(COMPACT_REPORTS)/congestion.txt
 	mkdir -p build/own
 	status=0; \
 	signoff run signoff/iqc_eco.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) > build/own/signoff_iqc_eco.log 2>&1 & \
 	eco_run=$$!; \
+	signoff run signoff/iqc_compact.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) > build/own/signoff_iqc_compact.log 2>&1 & \
+	compact_run=$$!; \
 	signoff run signoff/iqc.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$eco_run || status=1; \
-	cat build/own/signoff_iqc_eco.log; \
+	wait $$compact_run || status=1; \
+	cat build/own/signoff_iqc_eco.log build/own/signoff_iqc_compact.log; \
+	$(MAKE) --no-print-directory compact-ir-shifted || status=1; \
 	bash scripts/own_xcheck.sh || status=1; \
 	python3 scripts/own_scan_shift.py $(RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.json || status=1; \
 	python3 scripts/own_scan_shift.py $(ECO_RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.json \
 	  --build build/own/scan_eco || status=1; \
-	IQC_ODB=$(RESULTS)/6_final.odb openroad -exit -no_splash scripts/own_measure.tcl || status=1; \
+	IQC_ODB=$(RESULTS)/6_final.odb IQC_LEVEL=iqc openroad -exit -no_splash scripts/own_measure.tcl || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory compact-checks || status=1; \
+	python3 scripts/release_digest.py --results $(FLOW_BUILD)/results/asap7/iqc \
+	  --compare runs/release_1.0_digests.txt $(RELEASED_FILES) || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	bash scripts/own_faults.sh views || status=1; \
 	exit $$status

@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Findings R1 to R13 came
-from that review, and S1 to S5 from a second reading of the plan. Each row
+from that review, and S1 to S5 from a second reading of the plan. D1 to D5
+and the minor findings M1 to M4 came from the same kind of review of the plan
+for the compact derivative ``iqc_compact``. Each row
 gives the failing case, its severity, the fix, and the test or run that covers
 it. Runs are named by their testbench plusargs (``test=...``) or by the flow
 stage that records them under ``runs/``.
@@ -160,3 +162,85 @@ stage that records them under ``runs/``.
        the block written into it.
      - unit test of the polyphase at TAPS = 4; ``test=resets`` where TAPS is
        4
+   * - D1
+     - The frozen netlist has about 8,000 um2 of cells. In the 304-row 2:1
+       outline (172.80 um by 86.40 um) the area beside macros and halos is
+       12,310 um2, so utilization is 65.0%. The own measurement checked 52%
+       within one point and would fail; 52% would need 6,401 um2 of cells.
+     - serious
+     - The derivative's starting utilization is 65% within one point. The
+       own measurement takes its target from the level, 52% for ``iqc``
+       and ``iqc_eco`` and 65% for ``iqc_compact``.
+     - own measurement of both levels in ``make signoff``; its bad-input
+       case of the wrong level's target
+   * - D2
+     - The integration notes give the block 2.0% of the chip's 3% per rail,
+       and the released VSS drop is 1.99%. With about 22% more power
+       density the derivative could read 2.5%, pass the 3% limit and bring
+       the chip to 3.5%. An array shifted by 5 um drops a column of pads
+       (21 fed pads to 18).
+     - serious
+     - The derivative is held to the block's share of 2.0% per rail, with
+       the bump array centred and with it shifted by half a pitch.
+     - sign-off IR of ``iqc_compact`` against the share, and the recorded
+       IR run with the shifted array (``runs/compact.rst``)
+   * - D3
+     - The feed points lived in the configuration file that ``iqc`` and
+       ``iqc_eco`` include. Included unchanged, 40 of the 472 points lie
+       outside the compact core. Regenerated in place, the released IR
+       sign-off would run on the compact's pads without any error.
+     - serious
+     - One feed-point file for each outline, each written by the generator
+       from that outline's floorplan.
+     - the released levels' IR unchanged in the release run (1.88% and
+       1.99%)
+   * - D4
+     - A utilization setting of 0.645 needs 13,924 um2 of core, which the
+       outline script rounds up to 306 rows (15,117 um2). 305 rows already
+       give 15,023 um2.
+     - serious
+     - The outline is 304 rows (172.80 um by 86.40 um, 14,929.9 um2), given
+       to the flow as a row count (``IQC_ROWS``).
+     - the locked die-area goal in the sign-off of ``iqc_compact``
+   * - D5
+     - The released placement density of 0.62 is below the derivative's
+       cell density of 0.65, so global placement stops (GPL-0302), in CI
+       as well. Changing the shared setting would move the released
+       placement.
+     - serious
+     - The derivative has its own settings (``compact/config.mk``, placement
+       density 0.70) and its own flow variant and build folder.
+     - the derivative's global placement; the released databases rebuilt
+       byte-identical in the release run
+   * - M1
+     - The compact channels are about 18 um from macro edge to macro edge
+       but about 14 um between halos, and 13.6 um after rounding to the
+       0.432 um grid.
+     - minor
+     - Tap spacing is checked on the derivative's own floorplan, and the
+       plan no longer states that every channel is tapped by rule.
+     - early sign-off and the floorplan check of ``iqc_compact``
+   * - M2
+     - The derivative has no leakage ECO, so its RVT floor would go
+       unjudged.
+     - minor
+     - The own measurement judges RVT and SLVT shares on the derivative's
+       routed layout and reports its leakage at TT.
+     - own measurement of ``iqc_compact`` in ``make signoff``
+   * - M3
+     - The tree stage's slew and setup margins were fixed in a shared
+       script, so a level with its own drift could not change them without
+       moving the released stage.
+     - minor
+     - They are settings (``IQC_TREE_SLEW_MARGIN``,
+       ``IQC_TREE_SETUP_MARGIN``) whose defaults are the released values.
+     - the released databases rebuilt byte-identical in the release run
+   * - M4
+     - The plan named a crossbar between the pairing memory and the
+       combiner, which the RTL does not have.
+     - minor
+     - The congestion risk is stated as the region where the pairing
+       memory, the combiner and the weight banks meet above the east half
+       of the macro row.
+     - the congestion map of ``iqc_compact`` read by region
+       (``runs/compact.rst``)

@@ -416,6 +416,59 @@ ran out. RVT rose from 65.6% to 91.6% of cells, and standard-cell leakage
 at TT fell from 41.82 uW to 15.26 uW, with setup at SS at +3.0 ps and hold
 at FF at +10.4 ps in sign-off (``runs/eco.rst``).
 
+Compact derivative
+------------------
+
+The level ``iqc_compact`` is the same frozen netlist, with the same ports,
+pin edges and pin order, constraints and macro row, placed and routed again
+in a die of at most 15,000 um2. Its settings are in ``compact/config.mk``,
+which reads the released settings and sets again only what differs, and it
+is built as its own flow variant, so the released stages and their stamps
+are not touched.
+
+Outline. The frozen netlist measures 7,973.3 um2 of cells with the flops
+counted as scan flops, and the macro row with its halos takes 1,519.0 um2.
+The die keeps the 2:1 shape and the 2.16 um core margin, so a core of n rows
+is 0.27 n um high and 0.54 n + 4.32 um wide. 304 rows give a die of
+172.80 um by 86.40 um (14,929.9 um2) and a core of 168.48 um by 82.08 um,
+while 305 rows would already give 15,023 um2. The flow is therefore given the
+row count (``IQC_ROWS``) and not a utilization, which the outline script
+would round up (design review D4). The area beside the macros and halos is
+12,309.8 um2, so the starting utilization is 64.8%, against 51.7% for
+``iqc``. The own measurement holds each level to its own target within one
+point, 65% here and 52% for the released levels (design review D1).
+
+Macro row and channels. The row keeps the five back-to-back pairs, their
+order and orientations on the south core edge. With 60.8 um of macros in
+168.48 um, the channels are 17.65 um to 18.14 um wide from macro edge to
+macro edge after rounding to the 0.432 um grid, and 13.65 um to 14.08 um
+between the halos of neighbouring pairs. They hold rows, and the tap cells
+stand at most 25 um apart along each row, with an end cap at each halo. The
+early sign-off run and the floorplan check judge the taps on this floorplan
+(design review M1).
+
+Placement density. The cells fill 65% of the area beside the macros, above
+the released placement density of 0.62, at which global placement stops
+(GPL-0302). The derivative's placement density is 0.70, which leaves the
+placer about 5 points above the cell density for spreading (design review
+D5).
+
+Supplies and IR drop. The grid keeps its layers, widths and pitches. The
+same power in 18% less area raises the power density by about 22%, so the
+released drop of 1.99% would be about 2.4% if it scaled with density alone.
+The chip allows 3% per rail and the integration notes give the block 2.0%,
+so the derivative is held to 2.0% per rail as well (design review D2). Its
+feed points are the pads of the 25 um bump array, centred on the die, that
+fall inside its outline, kept in a file of their own so that the released
+levels keep theirs (design review D3). The drop is also computed with the
+array shifted by half a pitch.
+
+Margins. The tree stage's hold margin and slew margin are settings of each
+level (``HOLD_SLACK_MARGIN``, ``IQC_TREE_SLEW_MARGIN``,
+``IQC_TREE_SETUP_MARGIN``), whose defaults are the released values. The
+derivative starts from the released 12 ps, 20% and 10 ps and keeps them
+only where its own drift from placement to routing stays inside them.
+
 Timing budget
 -------------
 

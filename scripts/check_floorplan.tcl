@@ -2,21 +2,23 @@ set root [file normalize [file join [file dirname [info script]] ..]]
 
 # INPUTS
 # IQC_PLACED_ODB names the placed database. IQC_FLOW_CONFIG and IQC_PENDING
-# may point at other copies of the flow settings and the pending list.
+# may point at other copies of the flow settings and the pending list. A
+# level that sets some settings again gives its files after the released
+# ones, and a later file's value wins.
 if { ![info exists ::env(IQC_PLACED_ODB)] } {
   puts "FAIL  inputs: IQC_PLACED_ODB is not set"
   exit 1
 }
 set odb_path $::env(IQC_PLACED_ODB)
-set config_path [file join $root flow config.mk]
+set config_paths [list [file join $root flow config.mk]]
 if { [info exists ::env(IQC_FLOW_CONFIG)] } {
-  set config_path $::env(IQC_FLOW_CONFIG)
+  set config_paths $::env(IQC_FLOW_CONFIG)
 }
 set pending_path [file join $root signoff pending]
 if { [info exists ::env(IQC_PENDING)] } {
   set pending_path $::env(IQC_PENDING)
 }
-foreach path [list $odb_path $config_path] {
+foreach path [list $odb_path {*}$config_paths] {
   if { ![file exists $path] } {
     puts "FAIL  inputs: $path does not exist"
     exit 1
@@ -26,14 +28,16 @@ foreach path [list $odb_path $config_path] {
 # Only plain assignments are read. A value that refers to another variable
 # is kept as written, and a check that needs it fails.
 set settings [dict create]
-set config [open $config_path]
-foreach line [split [read $config] "\n"] {
-  regsub {#.*$} $line {} line
-  if { [regexp {^\s*(?:export\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*(?:\?|:)?=\s*(.*?)\s*$} $line -> name value] } {
-    dict set settings $name $value
+foreach config_path $config_paths {
+  set config [open $config_path]
+  foreach line [split [read $config] "\n"] {
+    regsub {#.*$} $line {} line
+    if { [regexp {^\s*(?:export\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*(?:\?|:)?=\s*(.*?)\s*$} $line -> name value] } {
+      dict set settings $name $value
+    }
   }
+  close $config
 }
-close $config
 
 proc setting { name } {
   global settings

@@ -5,6 +5,7 @@ export TMPDIR=/tmp
 
 logs=build/ci
 placed=build/flow/results/asap7/iqc/base/3_3_place_gp.odb
+compact_placed=build/flow/results/asap7/iqc/compact/3_3_place_gp.odb
 mkdir -p "$logs"
 passed=0
 failed=0
@@ -51,7 +52,10 @@ finish function
 finish flow
 
 # PLACED DESIGN
+# The compact derivative starts from the released netlist, so its flow runs
+# beside the released level's checks once synthesis is done.
 if [ -f "$placed" ]; then
+  start compact_flow make compact-ci-flow
   start early signoff run signoff/iqc.toml -j 4 --early "$placed" --out build/signoff/iqc.ci-early
   start early_eco signoff run signoff/iqc_eco.toml -j 2 --early "$placed" --out build/signoff/iqc_eco.ci-early
   start floorplan env IQC_PLACED_ODB="$placed" openroad -exit -no_splash scripts/check_floorplan.tcl
@@ -62,8 +66,22 @@ if [ -f "$placed" ]; then
   finish floorplan
   finish floorplan_fault
   finish own_faults
+  finish compact_flow
 else
   echo "FAIL  placed design: $placed was not built"
+  failed=$((failed + 1))
+fi
+
+# COMPACT DERIVATIVE
+if [ -f "$compact_placed" ]; then
+  start early_compact signoff run signoff/iqc_compact.toml -j 4 --early "$compact_placed" \
+    --out build/signoff/iqc_compact.ci-early
+  start floorplan_compact env IQC_PLACED_ODB="$compact_placed" IQC_FLOW_CONFIG="flow/config.mk compact/config.mk" \
+    openroad -exit -no_splash scripts/check_floorplan.tcl
+  finish early_compact
+  finish floorplan_compact
+else
+  echo "FAIL  compact placed design: $compact_placed was not built"
   failed=$((failed + 1))
 fi
 

@@ -27,6 +27,8 @@ def main():
     parser.add_argument("stamp")
     parser.add_argument("--config", help="settings file whose sections are hashed")
     parser.add_argument("--section", action="append", default=[])
+    parser.add_argument("--config-section", nargs=2, action="append", default=[],
+                        metavar=("FILE", "SECTION"), help="a section of another settings file")
     parser.add_argument("--text", action="append", default=[])
     parser.add_argument("--after", action="append", default=[], help="stamp of an earlier stage")
     parser.add_argument("files", nargs="*")
@@ -35,6 +37,8 @@ def main():
     digest = hashlib.sha256()
     for name in arguments.section:
         digest.update(config_section(arguments.config, name).encode())
+    for path, name in arguments.config_section:
+        digest.update(config_section(path, name).encode())
     for text in arguments.text:
         digest.update(text.encode())
     # A missing input is hashed as missing, so the stage runs and the tool reports it.

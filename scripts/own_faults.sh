@@ -40,7 +40,9 @@ xcheck_faults() {
 
 # MEASURE
 # The placed database has no clock tree, an RVT floor of 100% fails on any
-# design with LVT flops, and a limits file may not loosen a target.
+# design with LVT flops, and a limits file may not loosen a target. The
+# compact derivative's 65% fails on the released floorplan, and a level
+# that is not known stops the script.
 measure_faults() {
   local placed=${IQC_PLACED_ODB:-build/flow/results/asap7/iqc/base/3_place.odb}
   expect_failure measure_no_tree "FAIL  clock_insertion: no clock tree" \
@@ -54,11 +56,18 @@ measure_faults() {
   expect_failure measure_loose_limit "FAIL  inputs: limits file loosens clock_skew_max_ps" \
     env IQC_ODB="$placed" IQC_LIMITS="$build/loose_limits.txt" IQC_MEASURE_REPORT="$build/measure_loose.txt" \
     openroad -exit -no_splash scripts/own_measure.tcl
+  expect_failure measure_compact_target "FAIL  utilization: .*target 65%" \
+    env IQC_ODB="$placed" IQC_LEVEL=iqc_compact IQC_MEASURE_REPORT="$build/measure_compact_target.txt" \
+    openroad -exit -no_splash scripts/own_measure.tcl
+  expect_failure measure_unknown_level "FAIL  inputs: IQC_LEVEL compact is none of" \
+    env IQC_ODB="$placed" IQC_LEVEL=compact IQC_MEASURE_REPORT="$build/measure_unknown_level.txt" \
+    openroad -exit -no_splash scripts/own_measure.tcl
 }
 
 # LEAKAGE
 # The placed database stands for both sides, so nothing is recovered, and an
-# ECO database that is missing stops the check.
+# ECO database that is missing stops the check, as does a missing database
+# reported alone.
 leakage_faults() {
   local placed=${IQC_PLACED_ODB:-build/flow/results/asap7/iqc/base/3_place.odb}
   expect_failure leakage_not_recovered "FAIL  leakage_recovered: standard-cell leakage" \
@@ -66,6 +75,9 @@ leakage_faults() {
     openroad -exit -no_splash scripts/own_leakage.tcl
   expect_failure leakage_missing_database "FAIL  leakage_recovered: .* does not exist" \
     env IQC_BEFORE_ODB="$placed" IQC_AFTER_ODB="$build/missing.odb" IQC_REPORT="$build/leakage_missing.txt" \
+    openroad -exit -no_splash scripts/own_leakage.tcl
+  expect_failure leakage_missing_layout "FAIL  leakage: .* does not exist" \
+    env IQC_ODB="$build/missing.odb" IQC_REPORT="$build/leakage_missing_layout.txt" \
     openroad -exit -no_splash scripts/own_leakage.tcl
 }
 

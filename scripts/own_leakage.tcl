@@ -12,8 +12,8 @@ proc say { text } {
 }
 
 proc finish { passed text } {
-  global lines
-  set line "[expr { $passed ? "PASS" : "FAIL" }]  leakage_recovered: $text"
+  global lines item
+  set line "[expr { $passed ? "PASS" : "FAIL" }]  $item: $text"
   puts $line
   lappend lines $line
   if { [info exists ::env(IQC_REPORT)] } {
@@ -26,7 +26,18 @@ proc finish { passed text } {
 }
 
 # INPUTS
-foreach name {IQC_BEFORE_ODB IQC_AFTER_ODB} {
+# IQC_ODB alone reports the leakage of one layout, for a level without a
+# leakage ECO. Otherwise the start and the ECO database are compared.
+set item leakage_recovered
+set databases {IQC_BEFORE_ODB IQC_AFTER_ODB}
+if { [info exists ::env(IQC_ODB)] } {
+  set item leakage
+  set databases {IQC_ODB}
+  if { [info exists ::env(IQC_BEFORE_ODB)] || [info exists ::env(IQC_AFTER_ODB)] } {
+    finish 0 "IQC_ODB is given together with IQC_BEFORE_ODB or IQC_AFTER_ODB"
+  }
+}
+foreach name $databases {
   if { ![info exists ::env($name)] } {
     finish 0 "$name is not set"
   }
@@ -58,7 +69,8 @@ foreach library $libraries {
 # The start database is measured first. The ECO's masters are then put on it by
 # instance name, so both figures come from one session, and any difference
 # beyond masters stops the check.
-read_db $::env(IQC_BEFORE_ODB)
+set start_path $::env([lindex $databases 0])
+read_db $start_path
 read_sdc [file join $root constraints iqc_func.sdc]
 set parasitics "no parasitics"
 if { [info exists ::env(IQC_SPEF)] } {
@@ -95,7 +107,16 @@ say "corner      TT (asap7sc7p5t *_TT_nldm views), macros left out"
 say "tool        OpenROAD [ord::openroad_version], OpenSTA sta::instance_power (as report_power) after read_sdc iqc_func.sdc, $parasitics"
 say "activity    OpenSTA defaults (input duty 0.5), which weight the state-dependent leakage"
 lassign [cell_power] cells_before leakage_before
-say [format "before      %s: %d cells, leakage %.2f uW" $::env(IQC_BEFORE_ODB) $cells_before \
+if { $item eq "leakage" } {
+  say [format "database    %s: %d cells, leakage %.2f uW" $start_path $cells_before \
+    [expr { $leakage_before * 1e6 }]]
+  if { $leakage_before <= 0.0 } {
+    finish 0 "the database shows no leakage, so the views were not read"
+  }
+  finish 1 [format "standard-cell leakage at TT %.2f uW over %d cells, reported without a limit" \
+    [expr { $leakage_before * 1e6 }] $cells_before]
+}
+say [format "before      %s: %d cells, leakage %.2f uW" $start_path $cells_before \
   [expr { $leakage_before * 1e6 }]]
 
 # AFTER

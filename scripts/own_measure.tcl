@@ -13,6 +13,12 @@ set limits [dict create \
   rvt_min_pct 35.0]
 set tighter_is_higher {rvt_min_pct}
 
+# LEVELS
+# Starting utilization by level, and the flow settings that give its halo.
+set level_utilization [dict create iqc 52.0 iqc_eco 52.0 iqc_compact 65.0]
+set level_config [dict create iqc {flow/config.mk} iqc_eco {flow/config.mk} \
+  iqc_compact {flow/config.mk compact/config.mk}]
+
 set results {}
 proc result { item passed text } {
   global results
@@ -87,6 +93,20 @@ if { $routed && ![file exists $spef_path] } {
   stop inputs "$spef_path does not exist, and a routed database needs its extracted parasitics"
 }
 
+# IQC_ECO alone names the ECO level, as it did before levels were named.
+set eco [expr { [info exists ::env(IQC_ECO)] && $::env(IQC_ECO) }]
+set level [expr { $eco ? "iqc_eco" : "iqc" }]
+if { [info exists ::env(IQC_LEVEL)] } {
+  set level $::env(IQC_LEVEL)
+}
+if { ![dict exists $level_utilization $level] } {
+  stop inputs "IQC_LEVEL $level is none of [dict keys $level_utilization]"
+}
+if { $eco && $level ne "iqc_eco" } {
+  stop inputs "IQC_ECO is set for level $level"
+}
+dict set limits utilization_pct [dict get $level_utilization $level]
+
 if { [info exists ::env(IQC_LIMITS)] } {
   if { ![file exists $::env(IQC_LIMITS)] } {
     stop inputs "limits file $::env(IQC_LIMITS) does not exist"
@@ -114,6 +134,7 @@ dict for {key bound} $limits {
   set $key $bound
 }
 
+value level $level
 value database $odb_path
 value floorplan $floorplan_path
 
@@ -179,13 +200,15 @@ proc union_area { boxes } {
 # blockage, read from the floorplan before placement adds buffers. Taps are
 # not counted. The halo is the flow setting, because the database holds none.
 set halo ""
-set config [open [file join $root flow config.mk]]
-foreach line [split [read $config] "\n"] {
-  regexp {^\s*export\s+IQC_MACRO_HALO\s*=\s*([0-9.]+)} $line -> halo
+foreach name [dict get $level_config $level] {
+  set config [open [file join $root $name]]
+  foreach line [split [read $config] "\n"] {
+    regexp {^\s*export\s+IQC_MACRO_HALO\s*=\s*([0-9.]+)} $line -> halo
+  }
+  close $config
 }
-close $config
 if { $halo eq "" } {
-  stop utilization "IQC_MACRO_HALO is not in flow/config.mk"
+  stop utilization "IQC_MACRO_HALO is not in [join [dict get $level_config $level] { or }]"
 }
 
 set floorplan_db [odb::dbDatabase_create]
@@ -266,13 +289,14 @@ value cells_slvt "[dict get $counts SL] ([format %.1f $slvt_share]%)"
 result slvt_share [expr { $slvt_share <= $slvt_max_pct }] \
   [format "%.2f%% of %d cells, limit %.0f%%" $slvt_share $cells $slvt_max_pct]
 
-# The RVT floor holds after leakage recovery, so only the ECO database is
-# judged on it.
-if { [info exists ::env(IQC_ECO)] && $::env(IQC_ECO) } {
-  result rvt_share [expr { $rvt_share >= $rvt_min_pct }] \
-    [format "%.2f%% of %d cells, at least %.0f%% after leakage recovery" $rvt_share $cells $rvt_min_pct]
-} else {
+# The released block meets the RVT floor only after leakage recovery, so its
+# closed database is not judged on it.
+if { $level eq "iqc" } {
   value rvt_share_note [format "%.1f%%, judged only on the ECO database (at least %.0f%%)" $rvt_share $rvt_min_pct]
+} else {
+  result rvt_share [expr { $rvt_share >= $rvt_min_pct }] \
+    [format "%.2f%% of %d cells, at least %.0f%%%s" $rvt_share $cells $rvt_min_pct \
+    [expr { $level eq "iqc_eco" ? " after leakage recovery" : "" }]]
 }
 
 # CLOCK TREE

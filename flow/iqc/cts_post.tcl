@@ -101,13 +101,21 @@ estimate_parasitics -placement
 # The gate clones share their enables, so the enable nets are buffered here
 # before the slack repair. Routing raised the slew at the scan-out buffer of
 # chain 0 by 16% over this estimate (304 to 352 ps against the 320 ps limit),
-# so nets are repaired to 80% of their limits.
-set ::env(SLEW_MARGIN) 20
+# so nets are repaired to 80% of their limits. A level with its own drift
+# sets IQC_TREE_SLEW_MARGIN; unset, the released 20% holds.
+proc tree_setting { name default } {
+  if { [info exists ::env($name)] && $::env($name) ne "" } {
+    return $::env($name)
+  }
+  return $default
+}
+set ::env(SLEW_MARGIN) [tree_setting IQC_TREE_SLEW_MARGIN 20]
 repair_design_helper
 
 # Routing took 7 ps from the tree's estimate in the combiner's multiplier
-# stages, so setup is repaired here with that much to spare.
-set ::env(SETUP_SLACK_MARGIN) 10
+# stages, so setup is repaired here with that much to spare (10 ps, or
+# IQC_TREE_SETUP_MARGIN where a level sets it).
+set ::env(SETUP_SLACK_MARGIN) [tree_setting IQC_TREE_SETUP_MARGIN 10]
 repair_timing_helper -setup
 
 # The platform's list bars the kit's delay cells with every other *xp* cell.

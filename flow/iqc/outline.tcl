@@ -44,9 +44,17 @@ proc outline_rows { needed_area margin } {
 # SIZE
 # The die is 2:1 exactly, so the core width is twice its height plus the
 # margin, and both stay on the site grid (0.054 by 0.270 um).
+# IQC_ROWS, where set, gives the row count itself, so an outline under an
+# area limit is never rounded up from a utilization (the compact
+# derivative); unset, the rows follow from IQC_UTILIZATION.
 set margin $::env(IQC_CORE_MARGIN)
-set needed_area [expr { $macro_row_area + $cell_area / $utilization }]
-set rows [outline_rows $needed_area $margin]
+set fixed_rows [expr { [info exists ::env(IQC_ROWS)] && $::env(IQC_ROWS) ne "" }]
+if { $fixed_rows } {
+  set rows $::env(IQC_ROWS)
+} else {
+  set needed_area [expr { $macro_row_area + $cell_area / $utilization }]
+  set rows [outline_rows $needed_area $margin]
+}
 set core_width [expr { $rows * 0.54 + 2 * $margin }]
 set channel [expr { ($core_width - 10 * $macro_width) / 6.0 }]
 
@@ -55,9 +63,11 @@ if { $channel < $::env(IQC_MIN_TAPPED_CHANNEL) } {
   set channel $::env(IQC_NARROW_CHANNEL)
   set blocked_channels [expr { 4 * ($channel - 2 * $halo) * ($macro_height + $halo) }]
   set macro_row_area [expr { $macro_row_area + max(0.0, $blocked_channels) }]
-  set needed_area [expr { $macro_row_area + $cell_area / $utilization }]
-  set rows [outline_rows $needed_area $margin]
-  set core_width [expr { $rows * 0.54 + 2 * $margin }]
+  if { !$fixed_rows } {
+    set needed_area [expr { $macro_row_area + $cell_area / $utilization }]
+    set rows [outline_rows $needed_area $margin]
+    set core_width [expr { $rows * 0.54 + 2 * $margin }]
+  }
 }
 
 set core_height [expr { $rows * 0.27 }]
@@ -73,6 +83,7 @@ set free_area [expr { $core_width * $core_height - $macro_row_area }]
 set report [open $::env(REPORTS_DIR)/outline.txt w]
 puts $report [format "cell_area_um2        %.1f" $cell_area]
 puts $report [format "macro_row_area_um2   %.1f" $macro_row_area]
+puts $report [format "rows                 %d" $rows]
 puts $report [format "die_um               %.3f x %.3f" $die_width $die_height]
 puts $report [format "core_um              %.3f x %.3f" $core_width $core_height]
 puts $report [format "channel_um           %.2f" $channel]
