@@ -23,11 +23,14 @@ COMPACT_CTS_STAMP := $(shell $(STAMP) $(COMPACT_STAMPS)/cts --after $(COMPACT_PL
   --section "CLOCK TREE" $(COMPACT_SECTION) "COMPACT CLOCK TREE" flow/iqc/cts_pre.tcl flow/iqc/cts_post.tcl)
 COMPACT_ROUTE_STAMP := $(shell $(STAMP) $(COMPACT_STAMPS)/route --after $(COMPACT_CTS_STAMP) $(CONFIG) \
   --section ROUTING $(COMPACT_SECTION) "COMPACT ROUTING" flow/iqc/route_layers.tcl)
-ifeq ($(COMPACT_ROUTE_STAMP),)
+COMPACT_ECO_STAMP := $(shell $(STAMP) $(COMPACT_STAMPS)/hold_eco --after $(COMPACT_ROUTE_STAMP) \
+  $(COMPACT_SECTION) "COMPACT HOLD ECO" compact/hold_eco.tcl)
+ifeq ($(COMPACT_ECO_STAMP),)
 $(error The stage stamps of the compact derivative could not be computed)
 endif
 
-.PHONY: compact compact-floorplan compact-place compact-cts compact-route compact-congestion compact-gds
+.PHONY: compact compact-floorplan compact-place compact-cts compact-route compact-congestion compact-hold-eco \
+  compact-gds
 
 compact: $(COMPACT_RESULTS)/6_final.gds $(COMPACT_REPORTS)/route_timing.txt $(COMPACT_REPORTS)/route.png \
   $(COMPACT_REPORTS)/congestion.txt
@@ -106,11 +109,24 @@ $(COMPACT_REPORTS)/route_timing.txt: $(COMPACT_RESULTS)/5_route.odb flow/iqc/sta
 $(COMPACT_REPORTS)/route.png: $(COMPACT_RESULTS)/5_route.odb scripts/flow_image.tcl scripts/flow_image.py
 	IQC_ROOT=$(CURDIR) IQC_ODB=$< IQC_PNG=$@ openroad -exit -no_splash scripts/flow_image.tcl
 
+# HOLD ECO
+# Hold left short on the routed layout's own extraction is mended there by
+# threshold swaps on the short paths, which keep every cell and wire.
+compact-hold-eco: $(COMPACT_RESULTS)/6_1_fill.odb
+
+$(COMPACT_RESULTS)/6_1_fill.odb: $(COMPACT_RESULTS)/5_route.odb $(COMPACT_ECO_STAMP)
+	$(ORFS_COMPACT) do-6_1_fill do-6_1_fill.sdc
+	IQC_ROOT=$(CURDIR) IQC_HOLD_ECO_REPORT=$(COMPACT_REPORTS)/hold_eco.txt IQC_HOLD_ECO_RESULT=$@.eco \
+	  $(ORFS_COMPACT) RUN_SCRIPT=$(CURDIR)/compact/hold_eco.tcl RUN_LOG_NAME_STEM=6_0_hold_eco run \
+	  || (rm -f $@; exit 1)
+	mv $@.eco $@
+	cat $(COMPACT_REPORTS)/hold_eco.txt
+
 # FINAL DATABASE AND GDS
 compact-gds: $(COMPACT_RESULTS)/6_final.gds
 
-$(COMPACT_RESULTS)/6_final.odb: $(COMPACT_RESULTS)/5_route.odb
-	$(ORFS_COMPACT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+$(COMPACT_RESULTS)/6_final.odb: $(COMPACT_RESULTS)/6_1_fill.odb
+	$(ORFS_COMPACT) do-6_final.sdc do-6_report
 
 $(COMPACT_RESULTS)/6_final.gds: $(COMPACT_RESULTS)/6_final.odb
 	$(ORFS_COMPACT) do-gds

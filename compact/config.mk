@@ -18,9 +18,19 @@ export IQC_ROWS = 304
 export PLACE_DENSITY = 0.70
 
 # COMPACT CLOCK TREE
+# The released margins, kept after this layout's own drift from the tree
+# stage to routing was measured (specification, Compact derivative).
 export HOLD_SLACK_MARGIN = 12
+export IQC_TREE_SLEW_MARGIN = 20
+export IQC_TREE_SETUP_MARGIN = 10
 
 # COMPACT ROUTING
+
+# COMPACT HOLD ECO
+# Hold margin and setup guard in ps. The 5 ps cover the flow timer's largest
+# optimism against sign-off at FF (3.3 ps).
+export IQC_HOLD_ECO_MARGIN = 5
+export IQC_HOLD_ECO_SETUP_GUARD = 50
 
 # COMPACT TARGETS
 # The starting utilization that the own checks judge the derivative by. The

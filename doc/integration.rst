@@ -19,8 +19,10 @@ closed design, which ended in SIGNOFF PASS. Its floorplan, pins and supply
 straps are those of run freeze-signoff (commit 7351620), and figures that
 only that run measured name it. Each table names the run in its last
 column. "Our STA" marks a figure that we measured for these notes on the
-database and extracted parasitics of that run, with the functional
-constraints, because the sign-off report does not print it.
+database and extracted parasitics of the run named, with the functional
+constraints unless stated, because the sign-off report does not print it.
+Run release-1.0 rebuilt the closed database byte for byte, and our STA on it
+uses ``views/boundary_timing.tcl``.
 
 Instances on the chip
 ---------------------
@@ -434,11 +436,31 @@ it.
 transparent through their SE pins. Shift runs at 100 MHz on both clocks. The
 sign-off modes hold ``scan_en`` constant (0 in ``func``, 1 in ``shift``), so
 its change between shift and capture is not signed off. The flow constraints
-give it 0.4 ns after the ``clk`` mean arrival. On the routed layout it reached
-the latest SE pin 0.39 ns after the pin at SS, and those paths met setup by
-45.7 ps and hold by 113.8 ps (our STA, freeze-signoff database). With 10 ns
-cycles on the tester this leaves ample time. In functional mode ``scan_en``
-must be held low.
+give it 0.4 ns after the ``clk`` mean arrival, and we timed it with them,
+which are the functional constraints without the case analysis on
+``scan_en``. With 10 ns cycles on the tester the figures below leave ample
+time. In functional mode ``scan_en`` must be held low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - ``scan_en`` on the released layout
+     - SS
+     - FF
+     - Run
+   * - Latest SE pin after the ``scan_en`` pin
+     - 387.7 ps
+     - 263.3 ps
+     - release-1.0, our STA
+   * - Worst setup slack of its paths
+     - +68.2 ps
+     - +224.8 ps
+     - release-1.0, our STA
+   * - Worst hold slack of its paths
+     - +122.1 ps
+     - +70.5 ps
+     - release-1.0, our STA
 
 Port budgets
 ------------
@@ -511,10 +533,25 @@ so the chip should buffer near the pins. All figures in ns.
      - as ``func``
 
 Paths between ``clk`` and ``hclk`` are held to one period of the faster clock
-(1.0 ns in ``func``, 10 ns in ``shift``) with no hold check. In run
-freeze-signoff the worst output setup slack on the bins was +214.6 ps at SS
-(``out_a_q[3]``), and the worst hold slack on an input was +19.5 ps at SS
-(``scan_in[14]``).
+(1.0 ns in ``func``, 10 ns in ``shift``) with no hold check. The margins left
+inside the block at its ports in ``func`` are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - SS
+     - FF
+     - Run
+   * - Worst output setup slack on the bins
+     - +215.9 ps (``out_a_i[1]``)
+     - +347.3 ps (``out_a_q[3]``)
+     - release-1.0, our STA
+   * - Worst hold slack on an input
+     - +24.7 ps (``scan_in[14]``)
+     - +11.5 ps (``in_a_q[0]``)
+     - release-1.0, our STA
 
 Hand-off views
 --------------
@@ -545,14 +582,16 @@ sign-off runs. Views are built, never committed.
    * - Timing
      - ``iqc_SS.lib``, ``iqc_TT.lib``, ``iqc_FF.lib``
      - Timing models, each written in a session with only its corner loaded
-       and from constraints without a driving cell. The models are nominal:
-       the chip's own derates apply to their arcs.
+       and from constraints without a driving cell. Each output's delay and
+       slew tables hold the netlist's latest arrival and slew at the port at
+       each load of the table. The models are nominal: the chip's own
+       derates apply to their arcs.
    * - Timing, shortest outputs
      - ``iqc_SS_min.lib``, ``iqc_TT_min.lib``, ``iqc_FF_min.lib``
-     - The same models with each output at its shortest clock to output,
-       for ``read_liberty -min``. OpenSTA writes only the longest, which
-       would make hold at the block's outputs optimistic by up to 315 ps
-       at SS.
+     - The same models with each output's earliest arrival and slew at the
+       port, for ``read_liberty -min``. OpenSTA writes only the longest,
+       which would make hold at the block's outputs optimistic by up to
+       303 ps at SS (``hrdata[27]``, run views-fix).
    * - Netlist
      - ``iqc.v``
      - Final netlist with scan chains, clock tree and repair cells
@@ -567,13 +606,54 @@ sign-off runs. Views are built, never committed.
        with the port budgets' reference pins named, so that they source
        nothing. They need the flat netlist and parasitics.
 
-Read back against the block's own timing on its netlist and SPEF, the models
-give the input checks within 2 ps and the outputs' clock to output 4 to
-10 ps longer than the flat figure, because the model takes the output
-buffer's delay at a lumped load. Hold at the block's outputs is therefore
-optimistic by up to about 10 ps at SS and 5 ps at FF, and the chip should
-keep that much margin there. The ECO keeps outline, pins and supply straps,
-so both levels share one abstract in all but name.
+Read back against the block's own timing on its netlist and SPEF with 3 fF
+on every output, the models give the input checks within 0.001 ps. At the
+outputs the max views read no shorter than the netlist and the min views no
+longer, to 0.001 ps, so neither setup nor hold at the block's outputs is
+optimistic, and the read-back fails if either is. The table gives clock to output, model
+minus netlist, over the 110 clocked outputs (run views-fix, make views on
+the release-1.0 databases).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 30 42
+
+   * - Level
+     - Corner
+     - Max view
+     - Min view
+   * - ``iqc``
+     - SS
+     - 0.00 ps
+     - -0.28 ps (``out_a_i[1]``) to 0.00 ps
+   * -
+     - TT
+     - 0.00 ps
+     - -0.21 ps (``out_a_i[1]``) to 0.00 ps
+   * -
+     - FF
+     - 0.00 ps
+     - -0.14 ps (``out_a_i[1]``) to 0.00 ps
+   * - ``iqc_eco``
+     - SS
+     - 0.00 to +0.01 ps (``out_b_q[2]``)
+     - -0.30 ps (``out_a_q[2]``) to 0.00 ps
+   * -
+     - TT
+     - 0.00 ps
+     - -0.25 ps (``out_a_i[1]``) to 0.00 ps
+   * -
+     - FF
+     - 0.00 to +0.01 ps (``out_b_i[5]``)
+     - -0.16 ps (``out_a_i[1]``) to 0.00 ps
+
+A top reads the tables by linear interpolation. The views are exact at the
+loads of their tables and are moved so that they are not optimistic at
+3 fF, and at other loads they can miss the netlist by a few tenths of a
+picosecond either way. The views of release 1.0 read the output load twice
+and gave clock to output 3.4 to 12.8 ps longer than the netlist in both
+views, which left hold at the outputs optimistic. The ECO keeps outline,
+pins and supply straps, so both levels share one abstract in all but name.
 
 Estimates
 ---------

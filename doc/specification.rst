@@ -466,8 +466,38 @@ array shifted by half a pitch.
 Margins. The tree stage's hold margin and slew margin are settings of each
 level (``HOLD_SLACK_MARGIN``, ``IQC_TREE_SLEW_MARGIN``,
 ``IQC_TREE_SETUP_MARGIN``), whose defaults are the released values. The
-derivative starts from the released 12 ps, 20% and 10 ps and keeps them
-only where its own drift from placement to routing stays inside them.
+derivative's first layout (run compact-1) was built with the released
+12 ps, 20% and 10 ps, and its drift from the tree stage's placement
+estimate to the routed extraction was then measured endpoint by endpoint
+(``scripts/hold_slack.tcl``, ``scripts/hold_drift.py``) and pin by pin
+(``scripts/slew_levels.tcl``).
+
+- Hold at FF moved by -0.3 ps at the median, -4.8 ps at 1% of the 7,475
+  endpoints under 40 ps, and by more than -12 ps at only two endpoints: a
+  macro data input (-13.0 ps, which kept 19.3 ps) and the scan input
+  ``scan_in[14]`` to a flop of the LMS update, whose wire from the
+  north edge moved by -14.8 ps at FF and -17.9 ps at SS and missed hold by
+  0.6 ps at SS in sign-off. Covering that one wire would take a margin of
+  18 ps. Already at 15 ps the tree stage found 2,641 short endpoints
+  instead of 1,813 and inserted 2,456 hold cells instead of 1,737 (a trial
+  of the tree stage alone). The margin therefore stays at 12 ps, and the
+  routed layout gets a hold ECO (``compact/hold_eco.tcl``). For each
+  endpoint under 5 ps on the layout's own extraction, it swaps the gates of
+  the worst hold path to a higher threshold of the same footprint, nearest
+  the endpoint first, until hold reaches 5 ps, and passes over a gate whose
+  setup slack is under 50 ps. The swap keeps every pin and wire, so nothing
+  is placed or routed again. The 5 ps cover the flow timer's largest
+  optimism against sign-off at FF (3.3 ps, see Leakage recovery).
+- Slew at SS rose by 1.8% at the median and by 37% at 1% of the 21,821
+  pins above 120 ps. Of the pins above 180 ps at the estimate, which are the
+  ones that can come near the 320 ps limit, none rose by more than 25%
+  (``scan_out_buffer_1/A``, 245 ps to 306 ps, the worst pin after routing).
+  The larger rises, up to 63%, are on nets of 65 to 69 loads that the
+  estimate put at 160 ps and routing at 260 ps. A margin of 20% holds a
+  pin to 256 ps at the estimate, which a 25% rise takes exactly to the limit, so
+  the 20% stays, and the worst routed pin keeps 14 ps.
+- Setup moved from +8.2 ps at the tree stage to +3.5 ps after routing, so
+  the tree stage's 10 ps setup margin stays.
 
 Timing budget
 -------------
