@@ -114,9 +114,11 @@ $(COMPACT_REPORTS)/route.png: $(COMPACT_RESULTS)/5_route.odb scripts/flow_image.
 # threshold swaps on the short paths, which keep every cell and wire.
 compact-hold-eco: $(COMPACT_RESULTS)/6_1_fill.odb
 
-$(COMPACT_RESULTS)/6_1_fill.odb: $(COMPACT_RESULTS)/5_route.odb $(COMPACT_ECO_STAMP)
+$(COMPACT_RESULTS)/6_1_fill.odb: $(COMPACT_RESULTS)/5_route.odb $(COMPACT_REPORTS)/route_timing.txt \
+  $(COMPACT_ECO_STAMP)
 	$(ORFS_COMPACT) do-6_1_fill do-6_1_fill.sdc
-	IQC_ROOT=$(CURDIR) IQC_HOLD_ECO_REPORT=$(COMPACT_REPORTS)/hold_eco.txt IQC_HOLD_ECO_RESULT=$@.eco \
+	IQC_ROOT=$(CURDIR) IQC_HOLD_ECO_SPEF=$(COMPACT_RESULTS)/route_report.spef \
+	  IQC_HOLD_ECO_REPORT=$(COMPACT_REPORTS)/hold_eco.txt IQC_HOLD_ECO_RESULT=$@.eco \
 	  $(ORFS_COMPACT) RUN_SCRIPT=$(CURDIR)/compact/hold_eco.tcl RUN_LOG_NAME_STEM=6_0_hold_eco run \
 	  || (rm -f $@; exit 1)
 	mv $@.eco $@

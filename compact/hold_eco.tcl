@@ -6,14 +6,13 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # ROUTED TIMING
-# The filled database is extracted and each corner reads the same SPEF on
-# its own, as in the flow's stage reports. A swap between threshold flavours
-# of one cell keeps every pin and wire, so that extraction stays valid.
-set spef $::env(IQC_HOLD_ECO_REPORT).spef
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
+# Each corner reads the routed stage report's extraction on its own. The
+# database is not extracted here, because extraction reorders the wires it
+# reads and the stream-out then drops their short end segments. A swap
+# between threshold flavours of one cell keeps every pin and wire, so the
+# extraction stays valid.
 foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(IQC_HOLD_ECO_SPEF)
 }
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
@@ -38,12 +37,14 @@ proc hold_slack { pin } {
 # Every endpoint under the hold margin at either corner. The cells of its
 # worst path are read out at once, nearest the endpoint first, because the
 # timer frees its paths at the next search.
+# The search takes its bound in the constraints' unit (ps), and a path's
+# slack comes back in seconds.
 set hold_margin [expr { $::env(IQC_HOLD_ECO_MARGIN) * 1e-12 }]
 set setup_guard $::env(IQC_HOLD_ECO_SETUP_GUARD)
 set endpoints [dict create]
 foreach scene [list $slow $fast] {
   foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 10000 \
-    -endpoint_path_count 1 -slack_max $hold_margin] {
+    -endpoint_path_count 1 -slack_max $::env(IQC_HOLD_ECO_MARGIN)] {
     set name [get_full_name [$path_end pin]]
     if { [dict exists $endpoints $name] } {
       continue
@@ -56,6 +57,18 @@ foreach scene [list $slow $fast] {
       }
       set db_inst [sta::sta_to_db_inst $inst]
       if { [[$db_inst getMaster] isSequential] || [[$db_inst getMaster] getType] ne "CORE" } {
+        continue
+      }
+      # A path starts with its launching clock, whose buffers serve other
+      # registers as well, so gates on clock nets are left out.
+      set on_clock 0
+      foreach iterm [$db_inst getITerms] {
+        set db_net [$iterm getNet]
+        if { $db_net ne "NULL" && [$db_net getSigType] eq "CLOCK" } {
+          set on_clock 1
+        }
+      }
+      if { $on_clock } {
         continue
       }
       if { [lsearch -exact -index 1 $cells $db_inst] < 0 } {
@@ -116,6 +129,11 @@ dict for {name entry} $endpoints {
 }
 
 # RESULT
+# The worst slacks are timed again from scratch, because the incremental
+# update after swaps at the input ports was seen to report a stale setup
+# figure.
+sta::delays_invalid
+sta::find_timing
 puts $report "cells swapped: $swaps"
 puts $report "after: setup slow [ps [sta::worst_slack_scene $slow max]] ps, hold slow [ps [sta::worst_slack_scene $slow min]] ps, hold fast [ps [sta::worst_slack_scene $fast min]] ps"
 close $report

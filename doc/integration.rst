@@ -610,9 +610,9 @@ Read back against the block's own timing on its netlist and SPEF with 3 fF
 on every output, the models give the input checks within 0.001 ps. At the
 outputs the max views read no shorter than the netlist and the min views no
 longer, to 0.001 ps, so neither setup nor hold at the block's outputs is
-optimistic, and the read-back fails if either is. The table gives clock to output, model
-minus netlist, over the 110 clocked outputs (run views-fix, make views on
-the release-1.0 databases).
+optimistic, and the read-back fails if either is. The table gives clock to
+output, model minus netlist, over the 110 clocked outputs (run views-fix,
+make views on the release-1.0 databases).
 
 .. list-table::
    :header-rows: 1
@@ -647,13 +647,130 @@ the release-1.0 databases).
      - 0.00 to +0.01 ps (``out_b_i[5]``)
      - -0.16 ps (``out_a_i[1]``) to 0.00 ps
 
-A top reads the tables by linear interpolation. The views are exact at the
-loads of their tables and are moved so that they are not optimistic at
-3 fF, and at other loads they can miss the netlist by a few tenths of a
+The tables hold the netlist's arrivals at their own loads. A top reads them
+by linear interpolation, which falls short where the arrival curves, so the
+max views are raised by up to 0.31 ps to be not short at 3 fF. At other
+loads the interpolation can miss the netlist by a few tenths of a
 picosecond either way. The views of release 1.0 read the output load twice
 and gave clock to output 3.4 to 12.8 ps longer than the netlist in both
 views, which left hold at the outputs optimistic. The ECO keeps outline,
 pins and supply straps, so both levels share one abstract in all but name.
+
+Compact derivative
+------------------
+
+``iqc_compact`` is the same block for a chip that gives each polarization a
+smaller slot. It has the same ports, pin edges and pin order, the same
+constraints and the same ten macros in the same row order as ``iqc``, and
+it was placed and routed again from the same synthesized netlist. Everything
+in these notes holds for it except the figures of this section, which come
+from its signed-off layout (run compact-signoff) unless a row names another
+run. Its views are built into ``build/views/iqc_compact/`` and read back like
+those of the released levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 50 22
+
+   * - Item
+     - Value
+     - Run
+   * - Outline (die)
+     - 172.80 um by 86.40 um (14,929.9 um2), 304 rows, origin at the
+       southwest corner
+     - compact-signoff
+   * - Core
+     - 168.48 um by 82.08 um, 2.16 um inside the outline on each side
+     - compact-signoff
+   * - Macro row
+     - ten macros from x = 20.30 um to 152.56 um, y = 2.16 um to 18.96 um,
+       in five back-to-back pairs with channels of 17.6 um to 18.1 um
+     - compact-signoff
+   * - ``clk``, ``rst_n``
+     - west, M4, at 1.980 um and 2.988 um
+     - compact-signoff
+   * - Samples
+     - west, M4, ``in_valid`` at 31.884 um, ``in_a_i[7:0]`` to
+       ``in_b_q[7:0]`` from 33.180 um to 73.500 um
+     - compact-signoff
+   * - Bins
+     - east, M4, ``out_valid`` and ``out_first`` at 31.884 um and
+       32.460 um, ``out_a_i[11:0]`` to ``out_b_q[11:0]`` from 36.444 um to
+       73.500 um
+     - compact-signoff
+   * - Scan and AHB-Lite
+     - north, M5, ``scan_en`` at 25.932 um, ``scan_in[15:0]`` from 28.428 um
+       to 66.252 um, ``hclk`` at 70.284 um, the AHB-Lite ports from
+       70.668 um to 102.540 um, ``scan_out[15:0]`` from 106.524 um to
+       146.892 um
+     - compact-signoff
+   * - Supplies
+     - 32 VDD straps at x = 5.76 um + n x 5.2 um and 33 VSS straps at
+       x = 3.16 um + n x 5.2 um on M9, 1.6 um wide, from y = 2.151 um to
+       84.249 um
+     - compact-signoff
+
+The bump array is centred on the derivative as on the released block, with
+a VDD pad at the centre, so 11 VDD and 10 VSS pads lie wholly over it. Its
+feed points are kept apart from the released block's. The block's share of
+the drop is 2.0% per rail here as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 32
+
+   * - Static drop at TT, estimate
+     - VDD
+     - VSS
+     - Run
+   * - Array centred (11 VDD and 10 VSS pads)
+     - 1.65%
+     - 1.72%
+     - compact-signoff
+   * - Array shifted by 12.5 um east (9 and 9 pads)
+     - 2.12%
+     - 2.04%
+     - compact-ir-shifted
+   * - Array shifted by 12.5 um north (7 and 7 pads)
+     - 2.68%
+     - 2.42%
+     - compact-ir-shifted
+
+The drop stays within the 2.0% share only with the array centred. Half a
+pitch off centre, in either direction, the outer macros lose their nearest
+pads and the share is exceeded, so the chip must place the array centred on
+each instance of the derivative, as the released block also assumes. This
+is an open item of the derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 24
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+     - Run
+   * - ``clk`` mean arrival at the registers, the latency to present
+     - 257.5 ps
+     - 193.1 ps
+     - 156.4 ps
+     - compact-signoff, ``scripts/clock_corners.tcl``
+   * - ``clk`` latest arrival at a flop (insertion delay)
+     - 302.7 ps
+     - 228.1 ps
+     - 186.1 ps
+     - compact-signoff, ``scripts/clock_corners.tcl``
+   * - ``clk`` spread of late arrivals over the flops (skew)
+     - 44.1 ps
+     - 35.0 ps
+     - 30.5 ps
+     - compact-signoff, ``scripts/clock_corners.tcl``
+   * - ``hclk`` mean arrival at the registers, the latency to present
+     - 122.0 ps
+     - 84.8 ps
+     - 64.8 ps
+     - compact-signoff, ``scripts/clock_corners.tcl``
 
 Estimates
 ---------

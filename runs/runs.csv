@@ -20,3 +20,15 @@ closure-signoff,05cb1cf,sign-off,3.4,0.0,6.4,0,0,8240.1,61265,working tree that 
 eco-signoff,05cb1cf,sign-off (iqc_eco),3.0,0.0,10.4,0,0,8240.1,61265,make eco on the closed database then whole sign-off run of iqc_eco with --record SIGNOFF PASS with frozen passing; 15981 cells swapped; RVT 91.6% and SLVT 0.3% (own); standard-cell leakage at TT 41.82 to 15.26 uW (own)
 release-1.0,05cb1cf,sign-off (iqc and iqc_eco),3.4,0.0,6.4,0,0,8240.1,61265,make signoff SIGNOFF_FLAGS=--release from a clean clone beside the locked limits: both levels SIGNOFF PASS with the release bars (iqc 29 passed and iqc_eco 30 with lock goals and record); own scripts pass on both; views built and read back; databases and netlists byte-identical to closure-signoff and eco-signoff; iqc_eco setup 3.0 ps and hold 10.4 ps
 release-record,05cb1cf,sign-off (iqc and iqc_eco),3.4,0.0,6.4,0,0,8240.1,61265,whole sign-off runs of both levels with --record on the release clone's layouts (own output folders): SIGNOFF PASS both; runs/signoff.csv rewritten unchanged
+compact-1-place,d451e83,placement (iqc_compact),-10.6,-11.7,,,,7868.2,58306,304 rows (172.80 x 86.40 um) at placement density 0.70; functional constraints at SS; estimated routability overflow 33.6 at the end of global placement
+compact-1-grt,d451e83,global route (iqc_compact),,,,0,,,,overflow cleared in 4 extra iterations; 312353 um of global-route wire; congestion map by region in runs/compact_congestion.txt
+compact-1,d451e83,route (iqc_compact),3.5,0.0,-2.4,0,0,8227.2,60765,flow timer with the flow constraints; 1737 hold cells; detailed route with no violation in 22 minutes
+compact-signoff-1,d451e83,sign-off (iqc_compact),3.5,0.0,0.8,0,0,8255.6,61413,SIGNOFF FAIL on slack (hold/func/SS -0.6 ps at scan_in[14] to u_adapt/cycle7_left[3][11]/SI) and record (no row yet); IR 1.65% and 1.72% centred
+compact-drift,d451e83,drift (iqc_compact),,,,,,,,hold at FF routed minus tree-stage estimate: worst -14.8 ps and 1% -4.8 ps over 7475 endpoints; slew at SS: at most +25% among pins above 180 ps at the estimate and +63% at worst on fanout-65 to 69 nets estimated at 160 ps
+compact-hold-15,d451e83,clock tree (iqc_compact),,,,,,,,tree stage alone at HOLD_SLACK_MARGIN 15: 2641 short endpoints and 2456 hold cells against 1813 and 1737 at 12
+compact-eco-a,d451e83,hold ECO (iqc_compact),,,,,,,,delay cell with incremental routing: detailed route took guides for every net (851881 violations at 70% of the first pass); stopped
+compact-signoff-2,773271c,sign-off (iqc_compact),3.5,0.0,,0,,8255.6,61413,threshold-swap ECO with extraction in the ECO session: LVS gds/wires 7 M2 shapes missing from the GDS (wires reordered by extraction and joined by the GDS writer); run left unfinished
+compact-ir-shifted,773271c,IR (iqc_compact),,,,,,,,bump array 12.5 um east: 2.12% VDD and 2.04% VSS (9 and 9 pads); 12.5 um north: 2.68% and 2.42% (7 and 7 pads); share 2.0%
+compact-ir-wide-straps,773271c,IR trial (iqc_compact),,,,,,,,M8 and M9 straps widened to 2.0 um at 5.2 um pitch on a copy of the routed database with the array 12.5 um east: 1.84% VDD and 1.71% VSS; not buildable (1.0 um spacing beside wires over 1.0 um wide)
+compact-signoff,working tree of the commit adding runs/compact.rst,sign-off (iqc_compact),3.5,0.0,2.7,0,0,8255.6,61413,whole sign-off run with --record after the threshold-swap hold ECO (4 input buffers LVT to RVT): SIGNOFF PASS with 28 checks; own scripts pass; insertion 302.7 ps and skew 44.1 ps (own); IR 1.65% and 1.72% centred; hold at SS +12.1 ps at scan_in[14]
+views-fix,773271c,views (iqc and iqc_eco),,,,,,,,views rebuilt on the release-1.0 databases with the output tables taken from the netlist at each load: min models no longer than flat timing at every output and corner (within 0.30 ps) and max models no shorter (within 0.01 ps); release-1.0 views read up to 12.8 ps long at SS

@@ -13,6 +13,20 @@ iqc,setup_slack_ns,0.003441
 iqc,synth_cells,59784
 iqc,timed_endpoints,27704
 iqc,wire_length_um,226124
+iqc_compact,bench_cycles_per_block,32
+iqc_compact,cell_area_um2,8255.58
+iqc_compact,core_area_um2,13828.8
+iqc_compact,die_area_um2,14929.9
+iqc_compact,excepted_endpoints,332
+iqc_compact,exceptions,14
+iqc_compact,hold_slack_ns,0.002687
+iqc_compact,max_delays_ns,11
+iqc_compact,period_ns,1
+iqc_compact,power_mw,100.656
+iqc_compact,setup_slack_ns,0.003454
+iqc_compact,synth_cells,59784
+iqc_compact,timed_endpoints,27704
+iqc_compact,wire_length_um,220415
 iqc_eco,bench_cycles_per_block,32
 iqc_eco,cell_area_um2,8240.11
 iqc_eco,core_area_um2,16951.4

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Usage: scripts/own_faults.sh [xcheck|scan|measure|leakage|views]...
+# Usage: scripts/own_faults.sh [xcheck|scan|measure|leakage|views|digest]...
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -151,8 +151,9 @@ PYTHON
 }
 
 # VIEWS
-# A copy of the closed design's hand-off views whose SS Liberty model is cut
-# off halfway. It needs the views of make views-base.
+# Copies of the closed design's hand-off views, one whose SS Liberty model is
+# cut off halfway and one whose SS min view is the max view. They need the
+# views of make views-base.
 views_faults() {
   local views=${IQC_VIEWS:-build/views/iqc}
   local odb=${IQC_VIEWS_ODB:-build/flow/results/asap7/iqc/base/6_final.odb}
@@ -171,6 +172,35 @@ views_faults() {
   head -c $(( $(stat -c %s "$views/iqc_SS.lib") / 2 )) "$views/iqc_SS.lib" > "$copy/iqc_SS.lib"
   expect_failure views_truncated_liberty "FAIL  model_SS" \
     env VIEWS_SEQUENTIAL="$(realpath "$views/../liberty")" bash views/check_views.sh "$copy" "$odb"
+
+  # The SS min view replaced by the max view, so that it reads the longest
+  # clock to output and the top's hold at the outputs is optimistic.
+  copy=$build/views_unshifted
+  rm -rf "$copy"
+  mkdir -p "$copy"
+  for view in "$views"/iqc*; do
+    ln -s "$(realpath "$view")" "$copy/"
+  done
+  rm "$copy/iqc_SS_min.lib"
+  sed 's/library (iqc_SS)/library (iqc_SS_min)/' "$views/iqc_SS.lib" > "$copy/iqc_SS_min.lib"
+  expect_failure views_unshifted_min "FAIL  liberty_SS_output_hold" \
+    env VIEWS_SEQUENTIAL="$(realpath "$views/../liberty")" bash views/check_views.sh "$copy" "$odb"
+}
+
+# RELEASE DIGESTS
+# A copy of the closed design's GDS with one bit flipped outside the dated
+# records, and one cut off mid-record. It needs the GDS of make gds.
+digest_faults() {
+  local gds=${IQC_DIGEST_GDS:-build/flow/results/asap7/iqc/base/6_final.gds}
+  local copy=$build/digest/base
+  mkdir -p "$copy"
+  python3 -c "import sys; data = bytearray(open(sys.argv[1], 'rb').read()); data[5000] ^= 1; open(sys.argv[2], 'wb').write(data)" \
+    "$gds" "$copy/6_final.gds"
+  expect_failure digest_flipped_bit "FAIL  base/6_final.gds: differs from" \
+    python3 scripts/release_digest.py --results "$build/digest" --compare runs/release_1.0_digests.txt base/6_final.gds
+  head -c 4000 "$gds" > "$copy/6_final.gds"
+  expect_failure digest_cut_stream "FAIL  base/6_final.gds: .*bad record length" \
+    python3 scripts/release_digest.py --results "$build/digest" --compare runs/release_1.0_digests.txt base/6_final.gds
 }
 
 for group in "${@:-xcheck}"; do

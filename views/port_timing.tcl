@@ -87,7 +87,7 @@ proc worst_slack { direction port delay } {
   if { $worst eq "" } {
     return none
   }
-  return [format %.2f $worst]
+  return [format %.3f $worst]
 }
 
 set slacks [dict create]
@@ -111,9 +111,10 @@ if { $side eq "flat" } {
 
 # COMPARISON
 # The model side holds its slacks against the flat ones. Setup and hold
-# arcs of the inputs must match within 2 ps. The model's clock-to-output
-# comes from the output driver's table at a lumped load, which reads up to
-# 10 ps longer than the extracted net, so outputs are held to 15 ps.
+# arcs of the inputs must match within 2 ps. At an output the model's slack
+# may be up to 2 ps worse than the flat one but never better, because a max
+# view shorter than the netlist, or a min view longer, leaves the top's
+# setup or hold optimistic. Both sides are rounded to 0.001 ps.
 if { $side eq "model" } {
   proc result { passed item text } {
     puts [format "%-5s %s: %s" [expr { $passed ? "PASS" : "FAIL" }] $item $text]
@@ -138,8 +139,10 @@ if { $side eq "model" } {
   result [expr { [lsort [dict keys $flat]] eq $ports && [lsort [concat $ports clk hclk]] eq $model_pins }] liberty_${corner}_ports \
     "[llength $model_pins] signal pins in the model, [expr { [dict size $flat] + 2 }] ports in the netlist"
 
-  set bounds [dict create input,setup 2.0 input,hold 2.0 output,setup 15.0 output,hold 15.0]
-  set worst [dict create]
+  set bounds [dict create input,setup {-2.0 2.0} input,hold {-2.0 2.0} \
+    output,setup {-2.0 0.001} output,hold {-2.0 0.001}]
+  set lowest [dict create]
+  set highest [dict create]
   set missing {}
   foreach name $ports {
     if { ![dict exists $flat $name] } {
@@ -154,10 +157,13 @@ if { $side eq "model" } {
         }
         continue
       }
-      set difference [expr { $model - $reference }]
+      set difference [expr { round(($model - $reference) * 1000) / 1000.0 }]
       set key $direction,$check
-      if { ![dict exists $worst $key] || abs($difference) > abs([lindex [dict get $worst $key] 0]) } {
-        dict set worst $key [list $difference $name]
+      if { ![dict exists $lowest $key] || $difference < [lindex [dict get $lowest $key] 0] } {
+        dict set lowest $key [list $difference $name]
+      }
+      if { ![dict exists $highest $key] || $difference > [lindex [dict get $highest $key] 0] } {
+        dict set highest $key [list $difference $name]
       }
     }
   }
@@ -165,13 +171,15 @@ if { $side eq "model" } {
     "[expr { $missing eq {} ? "every timed port has its arc" : "model and netlist differ at [lrange $missing 0 9]" }]"
   dict for {key bound} $bounds {
     lassign [split $key ,] direction check
-    if { ![dict exists $worst $key] } {
+    if { ![dict exists $lowest $key] } {
       result 0 liberty_${corner}_${direction}_$check "no $direction has a $check path"
       continue
     }
-    lassign [dict get $worst $key] difference name
-    result [expr { abs($difference) <= $bound }] liberty_${corner}_${direction}_$check \
-      "model minus flat slack at most [format %+.2f $difference] ps ($name), bound $bound ps"
+    lassign $bound low high
+    lassign [dict get $lowest $key] low_difference low_name
+    lassign [dict get $highest $key] high_difference high_name
+    result [expr { $low_difference >= $low && $high_difference <= $high }] liberty_${corner}_${direction}_$check \
+      "model minus flat slack [format %+.3f $low_difference] ps ($low_name) to [format %+.3f $high_difference] ps ($high_name), allowed $low to $high ps"
   }
 
   # Sample ports of each interface

@@ -4,12 +4,22 @@
 # views_check.txt there and fails on any missing view or difference.
 VIEWS = $(CURDIR)/build/views
 VIEWS_ECO_RESULTS = $(FLOW_BUILD)/results/asap7/iqc/eco
+VIEWS_COMPACT_RESULTS = $(FLOW_BUILD)/results/asap7/iqc/compact
 VIEWS_SCRIPTS = views/libraries.tcl
 VIEWS_OPENROAD = FLOW_HOME=$(FLOW_HOME) VIEWS_SEQUENTIAL=$(VIEWS)/liberty openroad -no_splash -exit -threads 1
 
-.PHONY: views views-base views-eco
+.PHONY: views views-base views-eco views-compact
 
-views: views-base views-eco
+# LEVELS
+# make views builds and reads back the views of VIEWS_LEVELS, by default
+# all three, and builds a level's final database first where it is missing.
+VIEWS_LEVELS = iqc iqc_eco iqc_compact
+VIEWS_TARGET_iqc = views-base
+VIEWS_TARGET_iqc_eco = views-eco
+VIEWS_TARGET_iqc_compact = views-compact
+
+views: $(foreach level,$(VIEWS_LEVELS),$(or $(VIEWS_TARGET_$(level)),$(error no views for level $(level))))
+	@echo "Views written and read back: $(strip $(VIEWS_LEVELS))"
 
 # The ICG cells' clock arcs carry a condition under which OpenSTA passes no
 # clock edge once SE or ENA is held at 1, which leaves the registers behind
@@ -21,10 +31,13 @@ $(VIEWS)/liberty/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 VIEWS_SEQUENTIAL_COPIES = $(foreach corner,SS TT FF,$(foreach vt,RVT LVT SLVT, \
   $(VIEWS)/liberty/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 
-# One level's views: $(1) is the level, $(2) its results folder. The
-# parasitics are the final report's extraction, which is the one RC set of
-# the kit and equals sign-off's at every corner.
+# One level's views: $(1) is the level, $(2) its results folder. The final
+# report writes the netlist and the parasitics beside the database. The
+# parasitics are its extraction, which is the one RC set of the kit and
+# equals sign-off's at every corner.
 define views_level
+$(2)/6_final.v $(2)/6_final.spef: $(2)/6_final.odb
+
 $(VIEWS)/$(1)/iqc.gds: $(2)/6_final.gds
 	mkdir -p $$(@D)
 	cp $$< $$@
@@ -67,8 +80,10 @@ endef
 
 $(eval $(call views_level,iqc,$(RESULTS)))
 $(eval $(call views_level,iqc_eco,$(VIEWS_ECO_RESULTS)))
+$(eval $(call views_level,iqc_compact,$(VIEWS_COMPACT_RESULTS)))
 $(foreach corner,SS TT FF,$(eval $(call views_model,iqc,$(RESULTS),$(corner))))
 $(foreach corner,SS TT FF,$(eval $(call views_model,iqc_eco,$(VIEWS_ECO_RESULTS),$(corner))))
+$(foreach corner,SS TT FF,$(eval $(call views_model,iqc_compact,$(VIEWS_COMPACT_RESULTS),$(corner))))
 
 # The read-back runs on every call, and its report stays in place when it fails.
 views-base: $(iqc_VIEWS)
@@ -76,3 +91,6 @@ views-base: $(iqc_VIEWS)
 
 views-eco: $(iqc_eco_VIEWS)
 	FLOW_HOME=$(FLOW_HOME) VIEWS_SEQUENTIAL=$(VIEWS)/liberty bash views/check_views.sh $(VIEWS)/iqc_eco $(VIEWS_ECO_RESULTS)/6_final.odb
+
+views-compact: $(iqc_compact_VIEWS)
+	FLOW_HOME=$(FLOW_HOME) VIEWS_SEQUENTIAL=$(VIEWS)/liberty bash views/check_views.sh $(VIEWS)/iqc_compact $(VIEWS_COMPACT_RESULTS)/6_final.odb
