@@ -172,7 +172,7 @@ signoff: $(RESULTS)/6_final.gds $(REPORTS)/route_timing.txt $(REPORTS)/route.png
 	$(MAKE) --no-print-directory compact-checks || status=1; \
 	python3 scripts/release_digest.py --results $(FLOW_BUILD)/results/asap7/iqc \
 	  --compare runs/release_1.0_digests.txt $(RELEASED_FILES) || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory -j6 views || status=1; \
 	bash scripts/own_faults.sh views digest || status=1; \
 	exit $$status
 

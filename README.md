@@ -139,8 +139,10 @@ compares the released levels' synthesized netlist, databases, netlists,
 SPEF and GDS with the digests of release 1.0 (`scripts/release_digest.py`,
 which leaves out the dates that the GDS and SPEF writers stamp), and builds
 and reads back the views of the three levels. `make signoff
-SIGNOFF_FLAGS=--release` applies the release bars to the three runs. It
-took about two hours on twelve cores in run release-1.0, with two levels.
+SIGNOFF_FLAGS=--release` applies the release bars to the three runs. Run it
+as `make -j2 signoff`, so that the compact layout is built beside the
+released one. Run release-1.0, with two levels, took about two hours on
+twelve cores.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make gds`, `make eco`, `make compact` (and its stages
