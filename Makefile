@@ -18,7 +18,8 @@ export SDC_FILE ?= $(CURDIR)/constraints/iqc_flow.sdc
 NUM_CORES = 12
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) *_ASAP7_75t_SL
-ORFS_COMMAND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own steps are run one at a time, also under make -j.
+ORFS_COMMAND = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES)
 ORFS_SYNTH = $(ORFS_COMMAND) DONT_USE_CELLS='$(SYNTH_DONT_USE_CELLS)'
 ORFS = $(ORFS_COMMAND) DONT_USE_CELLS='$(DONT_USE_CELLS)'

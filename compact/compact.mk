@@ -9,7 +9,7 @@ COMPACT_REPORTS = $(FLOW_BUILD)/reports/asap7/iqc/compact
 COMPACT_LOGS = $(FLOW_BUILD)/logs/asap7/iqc/compact
 COMPACT_STAMPS = $(STAMPS)/compact
 COMPACT_CONFIG = compact/config.mk
-ORFS_COMPACT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_COMPACT = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(COMPACT_CONFIG) WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES) \
   FLOW_VARIANT=compact DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
