@@ -740,7 +740,10 @@ The drop stays within the 2.0% share only with the array centred. Half a
 pitch off centre, in either direction, the outer macros lose their nearest
 pads and the share is exceeded, so the chip must place the array centred on
 each instance of the derivative, as the released block also assumes. This
-is an open item of the derivative.
+is an open item of the derivative. Within the kit's rules for M8 and M9
+(at most 2.0 um wide, 1.0 um apart beside wide wires) no grid brings the
+shifted arrays under the share: the widest legal grid still read 2.02% and
+2.13% shifted east (run compact-ir-regrid).
 
 .. list-table::
    :header-rows: 1

@@ -499,6 +499,13 @@ estimate to the routed extraction was then measured endpoint by endpoint
 - Setup moved from +8.2 ps at the tree stage to +3.5 ps after routing, so
   the tree stage's 10 ps setup margin stays.
 
+The derivative signed off with setup at +3.5 ps at SS, hold at +2.7 ps at
+FF, 1,737 hold cells and a static drop of 1.65% on VDD and 1.72% on VSS
+with the array centred (run compact-signoff). With the array half a pitch
+off centre the drop exceeds the 2.0% share, which no M8 and M9 grid within
+the kit's width and spacing rules recovers (``runs/compact.rst``), so the
+chip must centre the array on each instance.
+
 Timing budget
 -------------
 

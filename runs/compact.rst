@@ -145,8 +145,17 @@ them from 1.6 um to 2.0 um at the same 5.2 um pitch on a copy of the routed
 database, and the east shift then read 1.84% and 1.71% (run
 compact-ir-wide-straps). The kit's spacing table asks 1.0 um beside a wire
 wider than 1.0 um on a long parallel run, so 1.6 um is the widest strap at
-that pitch, and the trial cannot be built. A grid with other pitches is a
-change of the plan that was not made. The item is open (see below).
+that pitch, and the trial cannot be built. The kit also caps M8 and M9 at
+2.0 um (PDN-0107 for a 4.2 um strap), so no legal M8 and M9 grid covers more
+than a third of the area for each supply, against 31% as built. As a third
+trial the grid of the same routed database was rebuilt with 2.0 um straps at
+a 6.0 um pitch, the widest the rules allow (run compact-ir-regrid). It read
+2.02% VDD and 2.13% VSS shifted east and 2.24% and 2.74% shifted north,
+still over the share, and it would change the plan's pitch. The three
+attempts leave the item open (see below). What limits it is the distance
+from the end macros and the macro row to the nearest pads of each supply
+once the array is off centre, which the grid within the kit's rules cannot
+make up.
 
 Comparison
 ----------
@@ -194,10 +203,11 @@ Open and not checked
 --------------------
 
 * Static drop with the bump array half a pitch off centre exceeds the 2.0%
-  share (2.12% and 2.04% east, 2.68% and 2.42% north). Two attempts were
-  made, the released grid and wider M8 and M9 straps, and the second breaks
-  the kit's wide-metal spacing. The integration notes ask for the array
-  centred on each instance.
+  share (2.12% and 2.04% east, 2.68% and 2.42% north). Three attempts missed
+  it: the released grid, wider M8 and M9 straps at the same pitch (1.84% and
+  1.71% east, which breaks the kit's wide-metal spacing), and the widest
+  legal M8 and M9 grid (2.02% and 2.13% east, 2.24% and 2.74% north). The
+  integration notes ask for the array centred on each instance.
 * Hold at FF has 2.7 ps to spare, less than on ``iqc``, on links that the
   ECO could not reach without new cells.
 * Setup at SS has 3.5 ps to spare.

@@ -30,5 +30,6 @@ compact-eco-a,d451e83,hold ECO (iqc_compact),,,,,,,,delay cell with incremental 
 compact-signoff-2,773271c,sign-off (iqc_compact),3.5,0.0,,0,,8255.6,61413,threshold-swap ECO with extraction in the ECO session: LVS gds/wires 7 M2 shapes missing from the GDS (wires reordered by extraction and joined by the GDS writer); run left unfinished
 compact-ir-shifted,773271c,IR (iqc_compact),,,,,,,,bump array 12.5 um east: 2.12% VDD and 2.04% VSS (9 and 9 pads); 12.5 um north: 2.68% and 2.42% (7 and 7 pads); share 2.0%
 compact-ir-wide-straps,773271c,IR trial (iqc_compact),,,,,,,,M8 and M9 straps widened to 2.0 um at 5.2 um pitch on a copy of the routed database with the array 12.5 um east: 1.84% VDD and 1.71% VSS; not buildable (1.0 um spacing beside wires over 1.0 um wide)
-compact-signoff,working tree of the commit adding runs/compact.rst,sign-off (iqc_compact),3.5,0.0,2.7,0,0,8255.6,61413,whole sign-off run with --record after the threshold-swap hold ECO (4 input buffers LVT to RVT): SIGNOFF PASS with 28 checks; own scripts pass; insertion 302.7 ps and skew 44.1 ps (own); IR 1.65% and 1.72% centred; hold at SS +12.1 ps at scan_in[14]
+compact-signoff,a4cf755,sign-off (iqc_compact),3.5,0.0,2.7,0,0,8255.6,61413,whole sign-off run with --record after the threshold-swap hold ECO (4 input buffers LVT to RVT): SIGNOFF PASS with 28 checks; own scripts pass; insertion 302.7 ps and skew 44.1 ps (own); IR 1.65% and 1.72% centred; hold at SS +12.1 ps at scan_in[14]
 views-fix,773271c,views (iqc and iqc_eco),,,,,,,,views rebuilt on the release-1.0 databases with the output tables taken from the netlist at each load: min models no longer than flat timing at every output and corner (within 0.30 ps) and max models no shorter (within 0.01 ps); release-1.0 views read up to 12.8 ps long at SS
+compact-ir-regrid,24dcbcc,IR trial (iqc_compact),,,,,,,,grid of a copy of the routed database rebuilt with 2.0 um M8 and M9 straps at 6.0 um pitch (the widest the kit allows): 2.02% VDD and 2.13% VSS with the array 12.5 um east and 2.24% and 2.74% 12.5 um north; still over the 2.0% share

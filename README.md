@@ -34,13 +34,17 @@ the released levels with them.
 outline of 172.80 um by 86.40 um (14,929.9 um2), with its own settings and
 flow variant (`compact/`), a hold ECO by threshold swap on its routed
 database, and its own feed points. Its whole sign-off run ended in SIGNOFF
-PASS with 28 checks passed (run compact-signoff, the working tree of the
-commit that added `runs/compact.rst`), and its own scripts passed. One
+PASS with 28 checks passed (run compact-signoff, the working tree of commit
+a4cf755), and its own scripts passed. One
 target of the derivative is open: with the chip's bump array shifted by
 half a pitch, the static drop exceeds the block's 2.0% share (2.12% VDD and
 2.04% VSS shifted east, 2.68% and 2.42% shifted north, run
-compact-ir-shifted). The derivative is therefore not signed off at every
-target. The record is `runs/compact.rst`.
+compact-ir-shifted). Three attempts missed it, the last with the widest M8
+and M9 straps that the kit allows (2.02% and 2.13% east): the macro row's
+current has too far to go to the nearest pads once the array is off centre.
+The derivative is therefore not signed off at every target, and the
+integration notes ask for the array centred on each instance. The record is
+`runs/compact.rst`.
 
 | Target | Limit | `iqc` | `iqc_eco` | `iqc_compact` | State |
 |---|---|---|---|---|---|
