@@ -141,7 +141,9 @@ include views/views.mk
 include compact/compact.mk
 
 # SIGN-OFF
-# The three levels are signed off side by side once all are built, then the
+# The released levels are signed off side by side once all are built, and
+# the compact derivative after them, since three runs of twelve jobs at once
+# ran out of memory (48 GB). Then the
 # own scripts run on each, the released levels are compared with release
 # 1.0, and the hand-off views are written and read back. Every check runs,
 # and the target fails at the end if any of them failed.
@@ -157,12 +159,10 @@ signoff: $(RESULTS)/6_final.gds $(REPORTS)/route_timing.txt $(REPORTS)/route.png
 	status=0; \
 	signoff run signoff/iqc_eco.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) > build/own/signoff_iqc_eco.log 2>&1 & \
 	eco_run=$$!; \
-	signoff run signoff/iqc_compact.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) > build/own/signoff_iqc_compact.log 2>&1 & \
-	compact_run=$$!; \
 	signoff run signoff/iqc.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$eco_run || status=1; \
-	wait $$compact_run || status=1; \
-	cat build/own/signoff_iqc_eco.log build/own/signoff_iqc_compact.log; \
+	cat build/own/signoff_iqc_eco.log; \
+	signoff run signoff/iqc_compact.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory compact-ir-shifted || status=1; \
 	bash scripts/own_xcheck.sh || status=1; \
 	python3 scripts/own_scan_shift.py $(RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.json || status=1; \

@@ -132,8 +132,9 @@ sign-off run, views and shifted-array IR runs are left to `make signoff`.
 `make signoff` rebuilds the three levels from a clean checkout to GDS (the
 flow, `make eco` on a copy of the closed database, and `make compact`, which
 places and routes the released netlist again in the compact outline and
-ends with its hold ECO), runs `signoff run` for `iqc`, `iqc_eco` and
-`iqc_compact` side by side, the shifted-array IR runs of the derivative
+ends with its hold ECO), runs `signoff run` for `iqc` and `iqc_eco` side
+by side and then for `iqc_compact` (three runs of twelve jobs at once ran
+out of the machine's 48 GB), the shifted-array IR runs of the derivative
 (`make compact-ir-shifted`), and the project's own scripts on each level
 (the four-state reset check `scripts/own_xcheck.sh`, the scan shift
 simulation `scripts/own_scan_shift.py` on each netlist, the target
