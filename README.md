@@ -167,7 +167,9 @@ repository:
 - `signoff`, the sign-off command: only its SIGNOFF PASS signs the design off
 - OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform
 - Yosys with `read_slang`, Verilator 5, Icarus Verilog
-- KLayout (layout pictures and GDS read-back), Python 3 with NumPy
+- KLayout (layout pictures and GDS read-back), Python 3 with NumPy, and
+  `PYTHON_EXE` naming the Python that has the `klayout` module, which the
+  views' read-back in `make signoff` calls
 
 ## Layout of the repository
 
