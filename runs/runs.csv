@@ -33,3 +33,5 @@ compact-ir-wide-straps,773271c,IR trial (iqc_compact),,,,,,,,M8 and M9 straps wi
 compact-signoff,a4cf755,sign-off (iqc_compact),3.5,0.0,2.7,0,0,8255.6,61413,whole sign-off run with --record after the threshold-swap hold ECO (4 input buffers LVT to RVT): SIGNOFF PASS with 28 checks; own scripts pass; insertion 302.7 ps and skew 44.1 ps (own); IR 1.65% and 1.72% centred; hold at SS +12.1 ps at scan_in[14]
 views-fix,773271c,views (iqc and iqc_eco),,,,,,,,views rebuilt on the release-1.0 databases with the output tables taken from the netlist at each load: min models no longer than flat timing at every output and corner (within 0.30 ps) and max models no shorter (within 0.01 ps); release-1.0 views read up to 12.8 ps long at SS
 compact-ir-regrid,24dcbcc,IR trial (iqc_compact),,,,,,,,grid of a copy of the routed database rebuilt with 2.0 um M8 and M9 straps at 6.0 um pitch (the widest the kit allows): 2.02% VDD and 2.13% VSS with the array 12.5 um east and 2.24% and 2.74% 12.5 um north; still over the 2.0% share
+release-1.1,24dcbcc,sign-off (three levels),3.4,0.0,6.4,0,0,8240.1,61265,make -j2 signoff SIGNOFF_FLAGS=--release from a clean clone beside the locked limits into an empty build folder under env -i: all three levels built; released databases netlists SPEF and GDS equal to the release-1.0 digests and the compact database equal to run compact-signoff's; iqc SIGNOFF PASS; the iqc_eco and iqc_compact sign-off runs killed by the kernel out of memory (three runs of 12 jobs side by side); views read-back stopped on PYTHON_EXE unbound
+release-1.1b,02999dc,sign-off (three levels),3.4,0.0,6.4,0,0,8240.1,61265,the same clone and build folder at 02999dc (compact signed off after the released levels) with every stage up to date: make -j2 signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS iqc (29 checks) iqc_eco (30) and iqc_compact (29) with the release bars; figures of iqc_compact as run compact-signoff

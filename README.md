@@ -22,13 +22,27 @@ layout is in `runs/compact_route.png`.
 
 ## Status
 
-**Release 1.0** is declared at commit 05cb1cf. `make signoff
-SIGNOFF_FLAGS=--release` from a clean clone of that commit, placed beside
-the locked limits (run release-1.0), rebuilt `iqc` and `iqc_eco` from an
-empty build folder and ended both sign-off runs in SIGNOFF PASS with the
-release bars (`runs/release_signoff.txt`). Their digests are kept in
-`runs/release_1.0_digests.txt`, and `make signoff` compares every rebuild of
-the released levels with them.
+**Release 1.1** is declared at commit 02999dc. A clean clone placed beside
+the locked limits built the three levels from an empty build folder with
+`make -j2 signoff SIGNOFF_FLAGS=--release` at commit 24dcbcc (run
+release-1.1). The released levels rebuilt byte-identical to release 1.0 by
+their digests, and `iqc` ended in SIGNOFF PASS, but the three sign-off runs
+side by side ran out of memory, and the kernel killed those of `iqc_eco` and
+`iqc_compact`. The run under an empty environment also stopped the views'
+read-back, which needs `PYTHON_EXE`. `make signoff` then signs off the
+compact level after the released ones, and the same command at 02999dc in
+the same clone, with every stage up to date, signed off all three levels
+with the release bars (run release-1.1b): `iqc` with 29 checks passed,
+`iqc_eco` with 30 and `iqc_compact` with 29, lock, goals and record among
+them, and nothing on the open list. The own scripts passed on each level,
+the digests matched, and the views of the three levels were built and read
+back (`runs/release_1.1_signoff.txt`). Commits after 02999dc are records and
+documents.
+
+**Release 1.0** is declared at commit 05cb1cf (run release-1.0,
+`runs/release_signoff.txt`), with `iqc` and `iqc_eco`. Their digests are
+kept in `runs/release_1.0_digests.txt`, and `make signoff` compares every
+rebuild of the released levels with them.
 
 **Compact derivative.** `iqc_compact` is the released netlist in a 304-row
 outline of 172.80 um by 86.40 um (14,929.9 um2), with its own settings and
@@ -97,7 +111,9 @@ GDS, a LEF abstract, Liberty models at SS, TT and FF (with `_min` copies for
 the shortest clock to output), the netlist, the SPEF, and stand-alone SDC
 for the `func` and `shift` modes. Each view is read back by the tool that
 would use it and compared with the block's own timing (`views_check.txt` in
-each folder). The models' inputs agree with flat timing within 0.001 ps. At
+each folder; the lines of run release-1.1b are in `runs/views_check.txt`,
+52 passed for each level). The models' inputs agree with flat timing within
+0.001 ps. At
 the outputs the max models read no shorter than flat timing and the min
 models no longer, within 0.01 ps and 0.30 ps at the budgets' 3 fF load (run
 views-fix on the release-1.0 databases). The models of release 1.0 read the
