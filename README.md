@@ -141,8 +141,8 @@ scripts its bad inputs and fails unless every one is caught (also
 `make own-faults`; output in `runs/own_faults.txt`). The compact derivative
 is then placed from the same netlist (`make compact-ci-flow`), and CI runs
 its early sign-off and its floorplan check (utilization against 65%,
-keep-outs, pin sides, macro orientation, routing layers). It took 19
-minutes on twelve cores, with other runs beside it. Its routed layout,
+keep-outs, pin sides, macro orientation, routing layers). It took 19 to 25
+minutes on twelve cores (25 minutes at commit b1554fb). Its routed layout,
 sign-off run, views and shifted-array IR runs are left to `make signoff`.
 
 `make signoff` rebuilds the three levels from a clean checkout to GDS (the
