@@ -35,8 +35,9 @@ proc hold_slack { pin } {
 
 # SHORT ENDPOINTS
 # Every endpoint under the hold margin at either corner. The cells of its
-# worst path are read out at once, nearest the endpoint first, because the
-# timer frees its paths at the next search.
+# worst path are read out at once, in order from the path's start to the
+# endpoint, because the timer frees its paths at the next search. The timer
+# lists a path's pins from the endpoint back, so the list is reversed.
 # The search takes its bound in the constraints' unit (ps), and a path's
 # slack comes back in seconds.
 set hold_margin [expr { $::env(IQC_HOLD_ECO_MARGIN) * 1e-12 }]
@@ -81,7 +82,7 @@ foreach scene [list $slow $fast] {
 
 # SWAPS
 # Each short path's gates go to a higher threshold of the same footprint,
-# nearest the endpoint first, until its hold reaches the margin. A gate is
+# from the path's start toward the endpoint, until its hold reaches the margin. A gate is
 # left as it is where its setup slack is under the guard.
 proc slower_twin { master_name } {
   global db
