@@ -144,15 +144,30 @@ include fast/fast.mk
 # SIGN-OFF
 # The levels are signed off two at a time once all are built, the released
 # ones first, since three runs of twelve jobs at once ran out of memory
-# (48 GB). Then the own scripts run on each, the released levels and the
-# compact derivative are compared with their releases, and the hand-off
-# views are written and read back. Every check runs, and the target fails
+# (48 GB). Then the drop is run with the bump arrays shifted, the own
+# scripts run on each level, every level is compared with the digests of the
+# release that declared it, and the hand-off views are written and read back. Every check runs, and the target fails
 # at the end if any of them failed.
 # SIGNOFF_FLAGS=--release applies the release bars to the four runs.
 SIGNOFF_FLAGS =
 RELEASED_FILES = base/1_2_yosys.v base/6_final.odb base/6_final.v base/6_final.spef base/6_final.gds \
   eco/6_final.odb eco/6_final.v eco/6_final.spef eco/6_final.gds
 COMPACT_RELEASED_FILES = compact/6_final.odb compact/6_final.v compact/6_final.spef compact/6_final.gds
+FAST_RELEASED_FILES = fast/1_2_yosys.v fast/6_final.odb fast/6_final.v fast/6_final.spef fast/6_final.gds
+
+# FREE SPACE
+# A whole run of make signoff writes about SIGNOFF_WRITES_GB into the build
+# folder (see the README), and run release-1.2 broke on a full disk. The run
+# stops before any stage where the build folder's disk has less than twice
+# that free, to leave room for the flow's temporary files.
+SIGNOFF_WRITES_GB = 15
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+FREE_GB := $(shell mkdir -p build/ && df --output=avail -BG build/ | tail -1 | tr -dc 0-9)
+ifneq ($(shell test "$(FREE_GB)" -ge $$((2 * $(SIGNOFF_WRITES_GB))) && echo enough),enough)
+$(error Only $(FREE_GB) GB free under build/, and make signoff needs $(SIGNOFF_WRITES_GB) GB twice over)
+endif
+$(info $(FREE_GB) GB free under build/, make signoff writes about $(SIGNOFF_WRITES_GB) GB)
+endif
 
 # The faster grade's flow is the longest, so make -j starts it first.
 signoff: $(FAST_RESULTS)/6_final.gds $(FAST_REPORTS)/route_timing.txt $(FAST_REPORTS)/route.png \
@@ -171,7 +186,7 @@ signoff: $(FAST_RESULTS)/6_final.gds $(FAST_REPORTS)/route_timing.txt $(FAST_REP
 	signoff run signoff/iqc_compact.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$fast_run || status=1; \
 	cat build/own/signoff_iqc_fast.log; \
-	$(MAKE) --no-print-directory compact-ir-shifted || status=1; \
+	$(MAKE) --no-print-directory -j2 compact-ir-shifted ir-shifted || status=1; \
 	bash scripts/own_xcheck.sh || status=1; \
 	python3 scripts/own_scan_shift.py $(RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.json || status=1; \
 	python3 scripts/own_scan_shift.py $(ECO_RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.json \
@@ -184,8 +199,28 @@ signoff: $(FAST_RESULTS)/6_final.gds $(FAST_REPORTS)/route_timing.txt $(FAST_REP
 	  --compare runs/release_1.0_digests.txt $(RELEASED_FILES) || status=1; \
 	python3 scripts/release_digest.py --results $(FLOW_BUILD)/results/asap7/iqc \
 	  --compare runs/release_1.1_digests.txt $(COMPACT_RELEASED_FILES) || status=1; \
+	python3 scripts/release_digest.py --results $(FLOW_BUILD)/results/asap7/iqc \
+	  --compare runs/release_1.2_digests.txt $(FAST_RELEASED_FILES) || status=1; \
 	$(MAKE) --no-print-directory -j4 views || status=1; \
 	bash scripts/own_faults.sh views digest netlist arrival || status=1; \
+	exit $$status
+
+# SHIFTED BUMP ARRAYS
+# The drop with the array half a pitch off centre, east and north, on the
+# released outline, for iqc and for the faster grade, which shares its feed
+# points. Each run takes its name from the shift, so it writes beside the
+# level's own run (build/signoff/iqc_shifted, iqc_fast_shifted_y and so on).
+# The goals check fails on any goal whose figure the run did not measure, so
+# the bench and the placement check run beside the drop.
+.PHONY: ir-shifted
+ir-shifted: $(RESULTS)/6_final.gds $(FAST_RESULTS)/6_final.gds
+	status=0; \
+	for level in iqc iqc_fast; do \
+	  for shift in _shifted _shifted_y; do \
+	    signoff run signoff/$$level.toml -D shift=$$shift --only bench,placement,ir,goals -j $(NUM_CORES) \
+	      || status=1; \
+	  done; \
+	done; \
 	exit $$status
 
 # CI

@@ -7,6 +7,8 @@
 # FEED POINTS
 # Each outline has its own file of feed points, written from its floorplan,
 # so the released levels keep the points their IR figures were signed off on.
+# The released outline, which the faster grade shares, keeps 9 VDD and 9 VSS
+# pads with the array shifted by half a pitch in x, and 14 and 14 in y.
 # On the compact outline the array shifted by half a pitch in x loses a
 # column of pads (21 to 18) and in y a row (21 to 14).
 BUMP_SOURCES = openroad -exit -no_splash scripts/bump_sources.tcl
@@ -15,6 +17,8 @@ bumps: bumps-base bumps-compact
 
 bumps-base: $(RESULTS)/2_floorplan.odb
 	IQC_ODB=$< IQC_BUMPS_TOML=signoff/iqc_bumps.toml $(BUMP_SOURCES)
+	IQC_ODB=$< IQC_BUMP_SHIFT=x IQC_BUMPS_TOML=signoff/iqc_shifted_bumps.toml $(BUMP_SOURCES)
+	IQC_ODB=$< IQC_BUMP_SHIFT=y IQC_BUMPS_TOML=signoff/iqc_shifted_y_bumps.toml $(BUMP_SOURCES)
 
 bumps-compact: $(COMPACT_RESULTS)/2_floorplan.odb
 	IQC_ODB=$< IQC_BUMPS_TOML=signoff/iqc_compact_bumps.toml $(BUMP_SOURCES)

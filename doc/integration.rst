@@ -246,6 +246,37 @@ this split rests on the measured figures and not on a tighter block limit.
 The two instances draw about 203 mW between them on that workload at TT. The
 block's share holds only while each instance sees the bumps as modelled.
 
+The same array was also run half a pitch (12.5 um) off centre. Shifted east,
+a column of pads leaves each end of the die and the feed points span x = 26.6
+to 164.4 um instead of 13.6 to 177.4 um, so the macros at both ends of the
+row are fed from farther away and the share is exceeded. Shifted north, a
+row of pads comes to lie over the macro row and the drop falls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 32
+
+   * - Static drop at TT, estimate
+     - VDD
+     - VSS
+     - Run
+   * - Array centred (11 VDD and 10 VSS pads)
+     - 1.88%
+     - 1.99%
+     - closure-signoff
+   * - Array shifted by 12.5 um east (9 and 9 pads)
+     - 2.66%
+     - 2.50%
+     - ir-shifted
+   * - Array shifted by 12.5 um north (14 and 14 pads)
+     - 1.68%
+     - 1.47%
+     - ir-shifted
+
+The chip must therefore keep the array centred on each instance in x, or
+place it so that a column of pads lies within 13.6 um of each end of the
+die. The east shift is an open item of the block.
+
 Clocks
 ------
 
@@ -878,9 +909,29 @@ The grade takes 114.9 mW at TT (90.8 mW in the macros), about 164 mA at
 designed again over the macro row with the same M8 and M9 straps and feed
 points, and its static drop with the array centred is 1.86% on VDD and
 1.88% on VSS, within the block's 2.0% share. That share assumes the chip
-keeps its own 1.0% per rail at this higher current. The drop with the array
-shifted was not run for the grade, so the array must be centred on it as on
-``iqc``.
+keeps its own 1.0% per rail at this higher current. With the array shifted
+the grade behaves as ``iqc``, so the array must be centred on it in x.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 32
+
+   * - Static drop at TT, estimate
+     - VDD
+     - VSS
+     - Run
+   * - Array centred (11 VDD and 10 VSS pads)
+     - 1.86%
+     - 1.88%
+     - fast-2-signoff
+   * - Array shifted by 12.5 um east (9 and 9 pads)
+     - 2.55%
+     - 2.22%
+     - ir-shifted
+   * - Array shifted by 12.5 um north (14 and 14 pads)
+     - 1.56%
+     - 1.38%
+     - ir-shifted
 Estimates
 ---------
 

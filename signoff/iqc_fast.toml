@@ -1,6 +1,14 @@
-include = ["signoff/iqc_fast.limits.toml", "signoff/iqc_common.toml", "signoff/iqc_bumps.toml"]
+include = ["signoff/iqc_fast.limits.toml", "signoff/iqc_common.toml", "signoff/iqc${shift}_bumps.toml"]
+name = "iqc_fast${shift}"
 design = "fast/design.json"
 patience = 4
+
+# FEED POINTS
+# The grade shares the released outline and its feed points. The drop with
+# the array shifted by half a pitch is run as its own variant (-D
+# shift=_shifted for x, _shifted_y for y), with its own name and output folder.
+[vars]
+shift = ""
 
 # MODES
 [[mode]]
