@@ -30,13 +30,17 @@ ORFS = $(ORFS_COMMAND) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 STAMP = python3 scripts/flow_stamp.py
 CONFIG = --config flow/config.mk
 RTL_FILES := $(shell python3 scripts/flow_design.py files)
+# Synthesis reads only the top, the files and the macros of design.json, so
+# a change to the testbench's runs reruns no stage.
+DESIGN_FIELDS := $(shell python3 scripts/flow_design.py top) $(shell python3 scripts/flow_design.py macros)
 PLACE_SCRIPTS = flow/iqc/supplies.tcl flow/iqc/global_place_post.tcl scripts/scan_stitch.tcl
 FLOORPLAN_SCRIPTS = flow/iqc/outline.tcl flow/iqc/pins.tcl flow/iqc/macros.tcl \
   flow/iqc/tapcell.tcl flow/iqc/pdn.tcl scripts/scan_swap.tcl
 
 NETLIST_STAMP := $(shell $(STAMP) $(STAMPS)/netlist $(CONFIG) --section DESIGN \
   --section MACROS --section "LIBRARIES AND CORNERS" --section SYNTHESIS \
-  --text '$(SYNTH_DONT_USE_CELLS)' design.json scripts/flow_design.py flow/iqc/layer_rc.tcl flow/iqc/synth_keep.tcl $(RTL_FILES))
+  --text '$(SYNTH_DONT_USE_CELLS)' --text '$(DESIGN_FIELDS)' scripts/flow_design.py flow/iqc/layer_rc.tcl \
+  flow/iqc/synth_keep.tcl $(RTL_FILES))
 SYNTH_STAMP := $(shell $(STAMP) $(STAMPS)/synth --after $(NETLIST_STAMP) --text '$(DONT_USE_CELLS)' \
   $(SDC_FILE))
 FLOORPLAN_STAMP := $(shell $(STAMP) $(STAMPS)/floorplan --after $(SYNTH_STAMP) $(CONFIG) \

@@ -23,7 +23,7 @@ FAST_SECTION = --config-section $(FAST_CONFIG)
 FAST_NETLIST_STAMP := $(shell $(STAMP) $(FAST_STAMPS)/netlist $(CONFIG) --section DESIGN \
   --section MACROS --section "LIBRARIES AND CORNERS" --section SYNTHESIS \
   $(FAST_SECTION) "FASTER SPEED GRADE" $(FAST_SECTION) "FAST SYNTHESIS" \
-  --text '$(SYNTH_DONT_USE_CELLS)' design.json scripts/flow_design.py flow/iqc/layer_rc.tcl \
+  --text '$(SYNTH_DONT_USE_CELLS)' --text '$(DESIGN_FIELDS)' scripts/flow_design.py flow/iqc/layer_rc.tcl \
   flow/iqc/synth_keep.tcl $(RTL_FILES))
 FAST_SYNTH_STAMP := $(shell $(STAMP) $(FAST_STAMPS)/synth --after $(FAST_NETLIST_STAMP) \
   --text '$(DONT_USE_CELLS)' $(FAST_SDC))
