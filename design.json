@@ -68,7 +68,8 @@
       "+test=resets",
       "+test=powerup",
       "+test=ahb",
-      "+test=withdraw +clk_ns=1.8"
+      "+test=withdraw +clk_ns=1.8",
+      "+test=host +clk_ns=1.8"
     ]
   },
   "spec": "doc/specification.rst",

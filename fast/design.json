@@ -59,7 +59,6 @@
     "timescale": "1ns/100fs",
     "plusargs": [
       "+test=workload",
-      "+test=workload +clk_ns=0.834",
       "+test=gaps",
       "+test=adapt",
       "+test=tones",
@@ -69,7 +68,8 @@
       "+test=resets",
       "+test=powerup",
       "+test=ahb",
-      "+test=withdraw +clk_ns=1.8"
+      "+test=withdraw +clk_ns=1.8",
+      "+test=host +clk_ns=1.8"
     ]
   },
   "spec": "doc/specification.rst",

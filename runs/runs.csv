@@ -51,3 +51,4 @@ fast-2,d0abec9,full pass (iqc_fast),5.0,0.0,4.4,0,,8792.4,68053,LVT on failing p
 fast-2-signoff,d0abec9,sign-off (iqc_fast),5.0,0.0,4.4,0,0,8792.4,68053,whole run with --record: SIGNOFF OPEN with 24 checks passed and bench coverage mutants and gatesim open on the locked testbench's two runs at 833 ps; IR 1.86% VDD and 1.88% VSS at 114.9 mW; port-register mean against iqc +0.0 ps SS and -0.7 ps FF; SLVT 2.06% RVT 83.65%; leakage at TT 65.85 uW routed and 36.56 uW recovered
 release-1.2,891b0a1,sign-off (four levels),5.0,0.0,4.4,0,0,8792.4,68053,make -j3 signoff SIGNOFF_FLAGS=--release from a clean clone beside the locked limits into an empty build folder: all four levels built; SIGNOFF PASS iqc (29 checks) iqc_eco (30) iqc_compact (29); iqc_fast SIGNOFF ERROR on a pending row named for an item that is no sign-off check; the disk filled during the shifted-array runs and every later step failed on writes; figures of iqc_fast
 release-1.2b,cfa5408,sign-off completion (four levels),5.0,0.0,4.4,0,0,8792.4,68053,same clone and build folder with the row keyed as the project's own and every stage up to date: the remaining steps of make signoff with the iqc_fast sign-off beside them; iqc_fast SIGNOFF FAIL under the release bars with 25 checks passed and only bench gatesim coverage and mutants failing (its open items); shifted arrays open as listed; own scripts pass on every level; all four levels equal to their digests; views of four levels 54 of 54 each
+ir-shifted,65352bc,IR drop (iqc and iqc_fast),,,,,,,,signoff run of signoff/iqc.toml and signoff/iqc_fast.toml with -D shift=_shifted and _shifted_y and --only placement ir and goals on the release-1.2 databases: east 2.66% VDD and 2.50% VSS (iqc) and 2.55% and 2.22% (iqc_fast) over the 2.0% share; north 1.68% and 1.47% and 1.56% and 1.38%; the goals check also failed on the bench figure since the bench was left out of this run

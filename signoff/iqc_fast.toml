@@ -19,14 +19,6 @@ sdc = ["constraints/iqc_fast_func.sdc"]
 name = "shift"
 sdc = ["constraints/iqc_fast_shift.sdc"]
 
-# POWER
-# The workload at 833 ps fails the locked testbench's rate check, which
-# compares a floating mean with 32 exactly, and sign-off takes power only
-# from a passing run. The same workload at 834 ps, where that arithmetic is
-# exact, gives the activity (signoff/pending).
-[power]
-workload = "+test=workload +clk_ns=0.834"
-
 [files]
 synth = "build/flow/results/asap7/iqc/fast/1_2_yosys.v"
 odb = "build/flow/results/asap7/iqc/fast/6_final.odb"

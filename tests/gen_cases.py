@@ -402,19 +402,13 @@ def host():
     run = Run("host", 5)
     word = control(1, 0, 15)
     first_slot = 4
-    offsets = list(range(-16, 16, 4))
     slots = []
-    for group in offsets:
-        for phase in range(4):
-            slots.append(("write", group))
-            slots.append(("read", group))
+    for offset in range(-16, 16):
+        slots.append(("write", offset))
+        slots.append(("read", offset))
     total = first_slot + SLOT_BLOCKS * len(slots) + 2
     blocks = noise_blocks(run.random, total + 1, 1.0)
-    gap = [0] * (WORDS * len(blocks))
-    for index in range(0, len(slots), 2):
-        if index:
-            gap[WORDS * (first_slot + SLOT_BLOCKS * index - 1)] = 1
-    run.sequence(blocks, total, gap)
+    run.sequence(blocks, total)
     run.events.append((0, 0, ("ctrl", word)))
 
     weights = [(0, 0)] * 64
