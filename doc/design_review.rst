@@ -6,7 +6,8 @@ requirements and working concrete cases through it. Findings R1 to R13 came
 from that review, and Q1 to Q5 from a second reading of the plan. D1 to D5
 and the minor findings M1 to M4 came from the same kind of review of the plan
 for the compact derivative ``iqc_compact``, and S1 to S5 from a review of the
-plan for the faster speed grade ``iqc_fast``. Each row
+plan for the faster speed grade ``iqc_fast``. T1 and T2 are faults of the
+released testbench that the grade's clock period showed. Each row
 gives the failing case, its severity, the fix, and the test or run that covers
 it. Runs are named by their testbench plusargs (``test=...``) or by the flow
 stage that records them under ``runs/``.
@@ -310,3 +311,31 @@ stage that records them under ``runs/``.
        about 8% of copper.
      - the power and IR figures of the sign-off of ``iqc_fast`` against the
        2.0% goal (``runs/fast.rst``)
+   * - T1
+     - ``test=workload`` divides the time between block starts by the
+       period and compares the real-number mean with 32.0 for equality. At
+       833 ps the quotient misses 32.0 by a rounding error although every
+       block takes 32 cycles, so the run fails and its weight checks are
+       never reached.
+     - moderate
+     - The testbench counts ``clk`` cycles and requires exactly 32 between
+       every pair of measured block starts. The ``FIGURE cycles_per_block``
+       line keeps its name and format.
+     - ``test=workload`` at 1.0 ns and 833 ps in the sign-off of every
+       level, and its failing case with a block delayed by one cycle
+       (``runs/testbench_period.rst``)
+   * - T2
+     - ``test=host`` places its transfers by offsets and input gaps made
+       for the 4 to 1 ratio. At 4.8 to 1 they reach 27 of the 32 write
+       positions and 26 of the 32 read positions around a block start, and
+       17 of each at 2.2 to 1, so the coverage check stops the run and the
+       write-back part is never reached.
+     - serious
+     - Each WCMD is placed by moving ``hclk`` so that its data phase ends
+       in its planned ``clk`` cycle of the block, one write and one read at
+       each of the 32 offsets. The case is generated again, the coverage
+       check at all 32 positions both ways and the write-back part stay,
+       and a run at 2.2 to 1 is added.
+     - ``test=host`` at 4 to 1 and 4.8 to 1 and ``test=host,clk_ns=1.8``
+       in the sign-off of every level, and its failing case with the
+       released host case (``runs/testbench_period.rst``)

@@ -517,8 +517,8 @@ released one at most in the supply straps. Its settings are in
 ``fast/config.mk``, which reads the released settings and sets again only
 what differs, and it is built as its own flow variant with its own
 synthesis, so the released levels and their stamps are not touched. Every
-``clk`` cycle at the ports is as released, so the locked testbench and its
-cases apply with the same latency.
+``clk`` cycle at the ports is as released, so the testbench and its cases
+apply with the same latency.
 
 Constraints. Only the ``clk`` period in ``func`` changes. The grade has its
 own ``func`` and ``shift`` constraints (``constraints/iqc_fast_*.sdc``),
@@ -620,25 +620,20 @@ The settings live in ``fast/config.mk`` and leave the released grid
 unchanged where unset. The drop is 1.86% on VDD and 1.88% on VSS with the
 array centred (run fast-2-signoff), within the 2.0% share, which assumes
 that the chip keeps its own 1.0% at the grade's current of about 164 mA at
-0.7 V. The shifted arrays were not run for the grade.
+0.7 V. With the array half a pitch east the drop exceeds the share, as on
+``iqc`` (integration notes, Faster speed grade).
 
 Simulation. The grade's design description gives ``clk`` at 0.833 ns, so the
-sign-off command runs the locked testbench and the netlist simulations at
-833 ps against the 4 ns fabric clock, a ratio of 4.8 with five phases. The
-testbench's time precision is 1 ps, at which the half period of 416.5 ps
-rounds to 417 ps and the testbench's own latency checks drift by 1 ps a
-cycle, so the grade's runs use a precision of 100 fs (the design
-description's ``timescale``), at which the clock is exactly 833 ps. Two of
-the locked testbench's runs still fail there for reasons of the testbench
-(``signoff/pending``). The workload compares the measured block rate with
-32 for exact equality, and at 833 ps the division of the times by the
-period misses 32 by a rounding error although every block takes 32 cycles,
-so a copy of the workload at 834 ps, where that arithmetic comes out exact,
-is added to the runs and gives the power activity. The host case places its
-transfers by offsets made for the released ratio and reaches 27 of the 32
-write positions and 26 of the 32 read positions at 4.8 to 1. With runs
-failing, sign-off's coverage and mutants checks cannot run for this level;
-they pass on the same RTL in the sign-off of ``iqc``. The own four-state
+sign-off command runs the testbench and the netlist simulations at 833 ps
+against the 4 ns fabric clock, a ratio of 4.8 with five phases. At a time
+precision of 1 ps the half period of 416.5 ps rounds to 417 ps and the
+testbench's own latency checks drift by 1 ps a cycle, so the grade's runs use
+a precision of 100 fs (the design description's ``timescale``), at which the
+clock is exactly 833 ps. The testbench counts the spacing of block starts in
+whole ``clk`` cycles, and it places each host transfer by moving ``hclk`` so
+that the transfer ends in its planned ``clk`` cycle of the block, so the same
+runs and cases serve both periods. The host case also runs at the slowest
+ratio of 2.2 to 1 (``clk`` at 1.8 ns) for both levels. The own four-state
 reset check runs at both clock periods, on the RTL and on the grade's
 netlist.
 

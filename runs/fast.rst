@@ -134,7 +134,7 @@ those paths miss by about 110 ps, so the repair ended at -108.7 ps on
 hold -0.4 ps at FF. The sign-off run of this layout (run fast-1-signoff)
 passed the layout, equivalence, crossings, DRC, LVS and timing-model
 checks and failed on slack, and showed the testbench runs that fail at
-833 ps (below). Its drop on the released grid was 2.26% at 114.9 mW.
+833 ps (corrected since, ``runs/testbench_period.rst``). Its drop on the released grid was 2.26% at 114.9 mW.
 
 fast-2 (commit d0abec9). fast-p4's placement repair, setup repair after the
 tree on the functional constraints (``IQC_TREE_SETUP_SDC``), the grid
@@ -264,16 +264,11 @@ Not checked or left open
 ------------------------
 
 - The placement gate (above).
-- The locked testbench's workload and host runs at 833 ps, and with them
-  coverage and mutants, for the testbench's own reasons (specification,
-  Faster speed grade, Simulation); listed in ``signoff/pending``.
-- The drop with the bump array shifted was not run for the grade.
+- The drop with the bump array half a pitch east is 2.55% on VDD and 2.22%
+  on VSS, over the block's 2.0% share, as on ``iqc`` (run ir-shifted,
+  integration notes); listed in ``signoff/pending``.
 - The tree stage's slew margin was not measured again for the grade; the
   released 20% was kept and sign-off's slew checks passed.
 - The flow constraints' ``scan_en`` paths are not repaired for 833 ps and
   miss by 475 ps at SS (integration notes, Faster speed grade); no sign-off
   mode times them.
-- The comment of the hold ECO (``compact/hold_eco.tcl``) says it swaps the
-  gates nearest the endpoint first, while it walks the path from its start;
-  it found no gate to swap on this layout, and the released derivative's
-  results are left as they are.

@@ -52,3 +52,5 @@ fast-2-signoff,d0abec9,sign-off (iqc_fast),5.0,0.0,4.4,0,0,8792.4,68053,whole ru
 release-1.2,891b0a1,sign-off (four levels),5.0,0.0,4.4,0,0,8792.4,68053,make -j3 signoff SIGNOFF_FLAGS=--release from a clean clone beside the locked limits into an empty build folder: all four levels built; SIGNOFF PASS iqc (29 checks) iqc_eco (30) iqc_compact (29); iqc_fast SIGNOFF ERROR on a pending row named for an item that is no sign-off check; the disk filled during the shifted-array runs and every later step failed on writes; figures of iqc_fast
 release-1.2b,cfa5408,sign-off completion (four levels),5.0,0.0,4.4,0,0,8792.4,68053,same clone and build folder with the row keyed as the project's own and every stage up to date: the remaining steps of make signoff with the iqc_fast sign-off beside them; iqc_fast SIGNOFF FAIL under the release bars with 25 checks passed and only bench gatesim coverage and mutants failing (its open items); shifted arrays open as listed; own scripts pass on every level; all four levels equal to their digests; views of four levels 54 of 54 each
 ir-shifted,65352bc,IR drop (iqc and iqc_fast),,,,,,,,signoff run of signoff/iqc.toml and signoff/iqc_fast.toml with -D shift=_shifted and _shifted_y and --only placement ir and goals on the release-1.2 databases: east 2.66% VDD and 2.50% VSS (iqc) and 2.55% and 2.22% (iqc_fast) over the 2.0% share; north 1.68% and 1.47% and 1.56% and 1.38%; the goals check also failed on the bench figure since the bench was left out of this run
+fast-2-record,86a2319,sign-off (iqc_fast),5.0,0.0,4.4,0,0,8792.4,68053,whole run with --record on the fast-2 layout with the corrected testbench and the grade testbench rows taken out of signoff/pending: SIGNOFF PASS with 28 checks passed; bench 16 of 16 and gatesim 24 of 24 at 833 ps; coverage 99.4% lines and 99.1% branches; mutants 30 of 30 and 20 of 20; power 115.0 mW from the 833 ps workload; IR 1.86% VDD and 1.88% VSS
+released-gatesim,86a2319,netlist simulation (iqc iqc_eco iqc_compact),,,,,,,,signoff run --only bench and gatesim of the three released levels on their release-1.2 netlists with the corrected testbench: bench 16 of 16 and gatesim 24 of 24 items passed on each

@@ -50,7 +50,7 @@ iqc_fast,exceptions,14
 iqc_fast,hold_slack_ns,0.004383
 iqc_fast,max_delays_ns,10.833
 iqc_fast,period_ns,0.833
-iqc_fast,power_mw,114.881
+iqc_fast,power_mw,114.972
 iqc_fast,setup_slack_ns,0.005024
 iqc_fast,synth_cells,59568
 iqc_fast,timed_endpoints,27750
