@@ -191,18 +191,26 @@ routes the faster grade and ends with its routed setup and hold ECOs and
 its recovery), runs `signoff run` two levels at a time (`iqc` with
 `iqc_eco`, then `iqc_fast` with `iqc_compact`; three runs of twelve jobs at
 once ran out of the machine's 48 GB), the shifted-array IR runs of the
-derivative (`make compact-ir-shifted`), and the project's own scripts on
+derivative and of `iqc` and `iqc_fast` (`make compact-ir-shifted
+ir-shifted`), and the project's own scripts on
 each level (the four-state reset check `scripts/own_xcheck.sh`, the scan
 shift simulation `scripts/own_scan_shift.py` on each netlist, the target
 measurements `scripts/own_measure.tcl` with each level's utilization
 target, the threshold shares, the grade's port-register arrival against the
-released level, and `scripts/own_leakage.tcl`). It then compares the
-released levels with the digests of releases 1.0 and 1.1
+released level, and `scripts/own_leakage.tcl`). It then compares every
+level with the digests of the release that declared it (1.0, 1.1 and 1.2)
 (`scripts/release_digest.py`, which leaves out the dates that the GDS and
 SPEF writers stamp), and builds and reads back the views of the four
 levels. `make signoff SIGNOFF_FLAGS=--release` applies the release bars to
 the four runs. Run it as `make -j3 signoff`, so that the levels' layouts are
 built side by side.
+
+A whole `make signoff` writes about 11 GB into the build folder: the build
+folder of run release-1.2, which holds all four levels, the views and the
+compact derivative's two shifted-array runs, took 9.0 GB, and each of the
+four shifted-array runs added since takes about 0.55 GB. Run release-1.2
+failed on a full disk, so `make signoff` now stops before any stage unless
+the build folder's disk has twice `SIGNOFF_WRITES_GB` (15 GB) free.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make gds`, `make eco`, `make compact` (and its stages
