@@ -904,8 +904,8 @@ SS, so ``scan_en`` must settle about 0.7 ns before the next ``clk`` edge,
 which shift at 100 MHz allows. A capture at 833 ps straight after shift is
 not supported.
 
-The grade takes 114.9 mW at TT (90.8 mW in the macros), about 164 mA at
-0.7 V, against 100.6 mW for ``iqc`` (run fast-2-signoff). Its grid is
+The grade takes 115.0 mW at TT (90.9 mW in the macros), about 164 mA at
+0.7 V, against 100.6 mW for ``iqc`` (run fast-2-record). Its grid is
 designed again over the macro row with the same M8 and M9 straps and feed
 points, and its static drop with the array centred is 1.86% on VDD and
 1.88% on VSS, within the block's 2.0% share. That share assumes the chip

@@ -605,9 +605,9 @@ the recovery took standard-cell leakage at TT from 65.85 uW to 36.56 uW
 
 Power and IR drop. The macros' Liberty power and the cells' switching power
 rise with the clock, while the 2.5 mW a macro for IR analysis does not. At
-TT the grade takes 114.9 mW (90.8 mW in the macros), against 100.6 mW for
-``iqc``, at the low end of the plan's estimate of 115 to 123 mW (run
-fast-2-signoff). On the released grid its drop was 2.26% (run fast-1), over
+TT the grade takes 115.0 mW (90.9 mW in the macros) on its workload at
+833 ps, against 100.6 mW for ``iqc``, at the low end of the plan's estimate
+of 115 to 123 mW (run fast-2-record). On the released grid its drop was 2.26% (run fast-1), over
 the block's 2.0% share. The drop peaked over the macro row, where each
 back-to-back pair had a 4 um band between its two macro grids with no M5 to
 M7 straps, so a third of each macro's supply bars had no vias, and at the
@@ -618,7 +618,7 @@ columns over each pair, and keeps M5 on the macros at 0.12 um, because at
 0.216 um the kit's wide via onto the macro pins breaks M4.W.3 and M4.W.5.
 The settings live in ``fast/config.mk`` and leave the released grid
 unchanged where unset. The drop is 1.86% on VDD and 1.88% on VSS with the
-array centred (run fast-2-signoff), within the 2.0% share, which assumes
+array centred (runs fast-2-signoff and fast-2-record), within the 2.0% share, which assumes
 that the chip keeps its own 1.0% at the grade's current of about 164 mA at
 0.7 V. With the array half a pitch east the drop exceeds the share, as on
 ``iqc`` (integration notes, Faster speed grade).
