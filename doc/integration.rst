@@ -267,11 +267,11 @@ row of pads comes to lie over the macro row and the drop falls.
    * - Array shifted by 12.5 um east (9 and 9 pads)
      - 2.66%
      - 2.50%
-     - ir-shifted
+     - ir-shifted, release-1.3
    * - Array shifted by 12.5 um north (14 and 14 pads)
      - 1.68%
      - 1.47%
-     - ir-shifted
+     - ir-shifted, release-1.3
 
 The chip must therefore keep the array centred on each instance in x, or
 place it so that a column of pads lies within 13.6 um of each end of the
@@ -927,11 +927,11 @@ the grade behaves as ``iqc``, so the array must be centred on it in x.
    * - Array shifted by 12.5 um east (9 and 9 pads)
      - 2.55%
      - 2.22%
-     - ir-shifted
+     - ir-shifted, release-1.3
    * - Array shifted by 12.5 um north (14 and 14 pads)
      - 1.56%
      - 1.38%
-     - ir-shifted
+     - ir-shifted, release-1.3
 Estimates
 ---------
 

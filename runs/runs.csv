@@ -54,3 +54,5 @@ release-1.2b,cfa5408,sign-off completion (four levels),5.0,0.0,4.4,0,0,8792.4,68
 ir-shifted,65352bc,IR drop (iqc and iqc_fast),,,,,,,,signoff run of signoff/iqc.toml and signoff/iqc_fast.toml with -D shift=_shifted and _shifted_y and --only placement ir and goals on the release-1.2 databases: east 2.66% VDD and 2.50% VSS (iqc) and 2.55% and 2.22% (iqc_fast) over the 2.0% share; north 1.68% and 1.47% and 1.56% and 1.38%; the goals check also failed on the bench figure since the bench was left out of this run
 fast-2-record,86a2319,sign-off (iqc_fast),5.0,0.0,4.4,0,0,8792.4,68053,whole run with --record on the fast-2 layout with the corrected testbench and the grade testbench rows taken out of signoff/pending: SIGNOFF PASS with 28 checks passed; bench 16 of 16 and gatesim 24 of 24 at 833 ps; coverage 99.4% lines and 99.1% branches; mutants 30 of 30 and 20 of 20; power 115.0 mW from the 833 ps workload; IR 1.86% VDD and 1.88% VSS
 released-gatesim,86a2319,netlist simulation (iqc iqc_eco iqc_compact),,,,,,,,signoff run --only bench and gatesim of the three released levels on their release-1.2 netlists with the corrected testbench: bench 16 of 16 and gatesim 24 of 24 items passed on each
+release-1.3,24691b9,sign-off (four levels),5.0,0.0,4.4,0,0,8792.4,68053,make -j3 signoff SIGNOFF_FLAGS=--release once from a clean clone beside the locked limits into an empty build folder (108 GB free; 15 GB written) in 2 h 34 min with exit status 0: SIGNOFF PASS iqc (29 checks) iqc_eco (30) iqc_compact (29) and iqc_fast (29) with the release bars; bench 16 of 16 gatesim 24 of 24 coverage 99.4% and 99.1% and mutants 30 of 30 and 20 of 20 on every level; shifted arrays east over the 2.0% share on every outline and north on the compact one (listed); own scripts pass on every level; all four levels equal to their release digests; views of four levels 54 of 54 each; own faults all caught; figures of iqc_fast
+ci-1.3,71ceef5,CI,,,,,,,,.ci/run on a clean clone with an empty HOME beside run release-1.3: 15 steps passed in 12.3 min

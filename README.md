@@ -24,39 +24,56 @@ layout is in `runs/compact_route.png` and the faster grade's in
 
 ## Status
 
-**Release 1.2** adds the faster speed grade `iqc_fast` and is declared at
-commit cfa5408 with the grade's open items listed below. Run release-1.2
-(`make -j3 signoff SIGNOFF_FLAGS=--release` in a clean clone of commit
-891b0a1 beside the locked limits, from an empty build folder) built all
-four levels, and `iqc` (29 checks), `iqc_eco` (30) and `iqc_compact` (29)
-ended in SIGNOFF PASS with the release bars. The grade's run stopped at once
-with SIGNOFF ERROR, because a row of `signoff/pending` carried its name for
-an item that is not a sign-off check, and the machine's disk then filled
-during the shifted-array runs. Run release-1.2b completed the remaining
-steps of `make signoff` in the same clone at commit cfa5408, where that row
-is keyed as the project's own, with every stage up to date: under the
-release bars `iqc_fast` ends in SIGNOFF FAIL with 25 checks passed and only
-its open items failing (bench, gatesim, coverage and mutants, below), the
-shifted-array runs show the compact derivative's open drop, the own scripts
-pass on every level, all four levels rebuilt equal to their digests (releases
-1.0 and 1.1, and for `iqc_fast` the build of run fast-2), and the views of
-the four levels read back with 54 of 54 items each
-(`runs/release_1.2_signoff.txt`, `runs/views_check.txt`). Without the
-release bars the grade's run ends in SIGNOFF OPEN (run fast-2-signoff, 24
-checks passed). Commits after cfa5408 are records and documents.
+**Release 1.3** is declared at commit 24691b9. Run release-1.3 (`make -j3
+signoff SIGNOFF_FLAGS=--release`, once, in a clean clone of that commit
+beside the locked limits, from an empty build folder, with exit status 0)
+built all four levels to GDS, and `iqc` (29 checks), `iqc_eco` (30),
+`iqc_compact` (29) and `iqc_fast` (29) ended in SIGNOFF PASS with the
+release bars. All four are signed off. In the same run the shifted-array
+runs showed the open drops listed below, the own scripts passed on every
+level, every level rebuilt equal to the digests of the release that
+declared it (1.0, 1.1 and 1.2), the views of the four levels read back with
+54 of 54 items each, and every bad input of the own scripts was caught
+(`runs/release_1.3_signoff.txt`, `runs/views_check.txt`). Before the run
+108 GB were free on the build folder's disk, and the run wrote 15 GB.
+Commits after 24691b9 are records and documents.
 
-**Release 1.1** is declared at commit 02999dc (run release-1.1b,
-`runs/release_1.1_signoff.txt`): `iqc`, `iqc_eco` and `iqc_compact` signed
-off with the release bars. It was declared with one item of the compact
-derivative open, the drop with the bump array half a pitch off centre, which
-the shifted-array runs then reported as a pass of the ir check alone. Those
-runs now judge the 2.0% share as a goal, and the item stands in
-`signoff/pending`. **Release 1.0** is declared at commit 05cb1cf (run
-release-1.0, `runs/release_signoff.txt`), with `iqc` and `iqc_eco`. The
-digests of the released databases, netlists, SPEF and GDS are kept in
-`runs/release_1.0_digests.txt` and, for `iqc_compact`, in
-`runs/release_1.1_digests.txt`, and `make signoff` compares every rebuild
-with them.
+Release 1.3 corrects two faults of the testbench that the faster grade's
+clock showed (design review, T1 and T2; `runs/testbench_period.rst`). The
+workload now counts block spacing in whole `clk` cycles, and the host case
+places each transfer by moving `hclk`, so that all 32 write and read
+positions are reached at 4:1, 4.8:1 and, in a run added for every level,
+2.2:1. With it every level passes 12 of 12 testbench runs on RTL and on
+both netlists, coverage reaches 99.4% of lines and 99.1% of branches, and
+30 of 30 and 20 of 20 drawn mutants are caught at both periods. The
+write-back part of the host case, now reached at 4.8:1, found no fault in
+the design.
+
+Earlier releases: **1.2** (commit cfa5408, runs release-1.2 and
+release-1.2b, `runs/release_1.2_signoff.txt`) added `iqc_fast` with its
+testbench runs open, and its record was completed by commands outside
+`make signoff`. **1.1** (commit 02999dc, run release-1.1b) added
+`iqc_compact`. **1.0** (commit 05cb1cf, run release-1.0) released `iqc` and
+`iqc_eco`. The digests of each release's databases, netlists, SPEF and GDS
+are kept in `runs/release_1.0_digests.txt`, `runs/release_1.1_digests.txt`
+and `runs/release_1.2_digests.txt`.
+
+Open items (`signoff/pending`):
+
+- Static drop with the chip's bump array half a pitch off centre, against
+  the block's 2.0% share per rail: east on every outline (`iqc` 2.66% VDD
+  and 2.50% VSS, `iqc_fast` 2.55% and 2.22%, `iqc_compact` 2.12% and
+  2.04%) and north on the compact outline (2.68% and 2.42%). North on the
+  released outline, a row of pads comes over the macro row and the drop
+  falls to 1.68% and 1.47% (`iqc_fast` 1.56% and 1.38%). The integration
+  notes ask for the array centred in x on each instance (run release-1.3).
+- The faster grade's placement gate: placed timing with LVT and RVT only
+  reads -77.4 ps against 42 ps. Three repairs without SLVT missed it, and
+  the one that met it used SLVT. Setup is closed after the tree and by the
+  routed setup ECO.
+- The `scan_en` tree of `iqc_fast` is not timed at 833 ps by either
+  sign-off mode and reaches its last pin 671 ps after the port at SS, so a
+  capture straight after shift at full speed is not supported.
 
 **Faster speed grade.** `iqc_fast` is the frozen RTL synthesized again with
 radix-4 Booth multipliers, LVT and RVT only, and placed and routed in the
@@ -64,35 +81,21 @@ released outline with the released pins, macro row and feed points, its own
 constraints at 833 ps, a grid designed again over the macro row, setup and
 hold ECOs and a leakage recovery by threshold swap on its routed layout
 (`fast/`, `runs/fast.rst`). The port registers are clocked within 0.7 ps of
-the released block at SS and FF. Open for the grade:
-
-- The placement gate: placed timing with LVT and RVT only reads -77.4 ps
-  against 42 ps. Three repairs without SLVT missed it, and the one that met
-  it used SLVT. Setup is closed after the tree and by the routed setup ECO.
-- Two runs of the locked testbench fail at 833 ps for the testbench's own
-  reasons: the workload compares a floating block rate with 32 for exact
-  equality (every block takes 32 cycles), and the host case, made for the
-  released ratio, reaches 27 and 26 of the 32 positions at 4.8 to 1. The
-  same runs fail in the netlist simulations, and coverage and mutants
-  cannot run with a failing run; both pass on the same RTL in the sign-off
-  of `iqc`. A copy of the workload at 834 ps passes and gives the power.
-- The `scan_en` tree is not timed at 833 ps by either sign-off mode and
-  reaches its last pin 671 ps after the port at SS, so a capture straight
-  after shift at full speed is not supported.
+the released block at SS and FF.
 
 **Compact derivative.** `iqc_compact` (released netlist, 304-row outline of
 14,929.9 um2, `compact/`, `runs/compact.rst`) signed off with its array
 centred (run compact-signoff). With the chip's bump array half a pitch off
 centre the drop exceeds the block's 2.0% share (2.12% VDD and 2.04% VSS
-east, 2.68% and 2.42% north, run compact-ir-shifted), after three attempts,
+east, 2.68% and 2.42% north, runs compact-ir-shifted and release-1.3), after three attempts,
 the last with the widest M8 and M9 straps the kit allows; the integration
 notes ask for the array centred on each instance.
 
 | Target | Limit | `iqc` | `iqc_eco` | `iqc_compact` | `iqc_fast` | State |
 |---|---|---|---|---|---|---|
 | Throughput | 32 cycles a block | 32.00 | 32.00 | 32.00 | 32.00 | met |
-| Testbench | every run passes | 11 runs pass | same RTL | same RTL | 13 of 15 runs at 833 ps, and the workload at 834 ps | open for `iqc_fast` (testbench) |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.4%, 99.1%; 30 of 30, 20 of 20 | same RTL | same RTL | not run (failing runs) | open for `iqc_fast` |
+| Testbench, RTL and both netlists | every run passes | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 at 833 ps | met |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.4%, 99.1%; 30 of 30, 20 of 20 | same | same | same, at 833 ps | met |
 | Compute clock setup at SS | WNS >= 0 at 1.0 GHz (`iqc_fast` 1.2 GHz) | +3.4 ps | +3.0 ps | +3.5 ps | +5.0 ps | met |
 | Hold at SS, TT, FF | >= 0 | +6.4 ps, FF | +10.4 ps, FF | +2.7 ps, FF | +4.4 ps, FF | met |
 | Placement gate | within 5% of the period, LVT and RVT | met at 1.0 GHz | same | not set | -77.4 ps against 42 ps | open for `iqc_fast` |
@@ -105,8 +108,8 @@ notes ask for the array centred on each instance.
 | Insertion delay at SS (own) | at most 350 ps | 302.0 ps | 301.7 ps | 302.7 ps | 311.7 ps | met |
 | Skew at SS (own) | at most 80 ps | 40.5 ps | 40.4 ps | 44.1 ps | 53.4 ps | met |
 | Static IR drop, array centred | 3% per rail; block share 2.0% | 1.88%, 1.99% | same | 1.65%, 1.72% | 1.86%, 1.88% | met |
-| Static IR drop, array half a pitch off | block share 2.0% | not run | not run | 2.12%/2.04% east, 2.68%/2.42% north | not run | open for `iqc_compact` |
-| Power at TT | reported | 100.6 mW | | 100.7 mW | 114.9 mW | reported |
+| Static IR drop, array half a pitch off | block share 2.0% | 2.66%/2.50% east, 1.68%/1.47% north | same layout as `iqc` | 2.12%/2.04% east, 2.68%/2.42% north | 2.55%/2.22% east, 1.56%/1.38% north | open, east on every outline and north on the compact one |
+| Power at TT | reported | 100.6 mW | 100.1 mW | 100.7 mW | 115.0 mW | reported |
 | DRC, LVS | no class beyond a stock block's; LVS clean | pass | pass | pass | pass | met |
 | SLVT share (own) | at most 25% | 0.8% | 0.3% | 0.3% | 2.06% | met |
 | RVT share (own) | at least 35% after recovery | 65.6% | 91.6% | 65.9% | 83.65% | met |
@@ -115,7 +118,10 @@ notes ask for the array centred on each instance.
 
 Figures of `iqc` and `iqc_eco` come from runs closure-signoff and
 eco-signoff, of `iqc_compact` from compact-signoff and of `iqc_fast` from
-fast-2 and fast-2-signoff, except where a row names another run. Limits of
+fast-2 and fast-2-record; the testbench, coverage, mutants and shifted-array
+rows and the power of `iqc_eco` come from run release-1.3, which gave the
+same setup, hold, centred drop, power and own-script figures as those runs.
+A row that names another run takes its figures from that run. Limits of
 these figures, as the sign-off command and our scripts state them: the DRC
 deck runs on 40 of the die's 200 windows a draw; IR drop is static, with
 each macro at its Liberty power plus the specification's 2.5 mW; paths
@@ -144,8 +150,8 @@ GDS, a LEF abstract, Liberty models at SS, TT and FF (with `_min` copies for
 the shortest clock to output), the netlist, the SPEF, and stand-alone SDC
 for the `func` and `shift` modes. Each view is read back by the tool that
 would use it and compared with the block's own timing (`views_check.txt` in
-each folder; the lines of run release-1.1b are in `runs/views_check.txt`,
-52 passed for each level). The models' inputs agree with flat timing within
+each folder; the lines of run release-1.3 are in `runs/views_check.txt`,
+54 passed for each level). The models' inputs agree with flat timing within
 0.001 ps. At
 the outputs the max models read no shorter than flat timing and the min
 models no longer, within 0.01 ps and 0.30 ps at the budgets' 3 fF load (run
@@ -179,8 +185,8 @@ of the project's own sign-off scripts its bad inputs and fails unless every
 one is caught (also `make own-faults`; output in `runs/own_faults.txt`).
 Steps that do not wait on one another run side by side, each flow with four
 threads, and each step leaves its log, time and status in `build/ci`. It
-took 14 minutes on a clean clone at commit d0abec9 with other runs on the
-machine (15 steps passed). Routed layouts, whole sign-off runs, views and
+took 12 minutes on a clean clone at commit 71ceef5 with an empty HOME,
+beside the sign-off runs of release-1.3 (15 steps passed, run ci-1.3). Routed layouts, whole sign-off runs, views and
 the shifted-array IR runs are left to `make signoff`.
 
 `make signoff` rebuilds the four levels from a clean checkout to GDS (the
@@ -205,19 +211,23 @@ levels. `make signoff SIGNOFF_FLAGS=--release` applies the release bars to
 the four runs. Run it as `make -j3 signoff`, so that the levels' layouts are
 built side by side.
 
-A whole `make signoff` writes about 11 GB into the build folder: the build
-folder of run release-1.2, which holds all four levels, the views and the
-compact derivative's two shifted-array runs, took 9.0 GB, and each of the
-four shifted-array runs added since takes about 0.55 GB. Run release-1.2
-failed on a full disk, so `make signoff` now stops before any stage unless
-the build folder's disk has twice `SIGNOFF_WRITES_GB` (15 GB) free.
+A whole `make signoff` writes about 15 GB into the build folder (run
+release-1.3, measured at its end, with 108 GB free before it). Before that
+run we estimated 11 GB from the build folder of run release-1.2 (9.0 GB)
+and the four shifted-array runs added since (about 0.55 GB each), and the
+sign-off folders came out larger. Run release-1.2 failed on a full disk, so
+`make signoff` now stops before any stage unless the build folder's disk
+has twice `SIGNOFF_WRITES_GB` (15 GB) free. Given an impossible need
+(`SIGNOFF_WRITES_GB=100000`) it stopped at once with `Only 109 GB free under
+build/, and make signoff needs 100000 GB twice over`.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make gds`, `make eco`, `make compact` (and its stages
 `compact-floorplan` to `compact-gds`, `compact-congestion`,
 `compact-hold-eco`, `compact-checks`), `make fast` (and its stages
 `fast-synth` to `fast-gds`, `fast-congestion`, `fast-checks`), `make bumps` (regenerates the feed
-points of each outline), `make views`, `make model` (reference
+points of each outline, centred and shifted), `make ir-shifted` (the drop
+of `iqc` and `iqc_fast` with the array shifted), `make views`, `make model` (reference
 model self checks), `make coefficients` (regenerates
 `rtl/iqc_coefficients.sv` from `model/coefficients.py`).
 `python3 tests/gen_cases.py` regenerates the testbench cases in
