@@ -104,7 +104,10 @@ $(PF_RESULTS)/7_2_place.odb: $(PF_RESULTS)/7_1_cones.odb eco/pairfreeze/place_ce
 	cat $(PF_REPORTS)/place.txt
 
 # Make every new flop part of a scan chain, and write the chain description.
-$(PF_RESULTS)/7_3_scan.odb: $(PF_RESULTS)/7_2_place.odb $(RESULTS)/scan_chains.json eco/pairfreeze/scan.tcl
+# The released chain description is written by the released level's global
+# placement and has no rule of its own, so the stage depends on the routed
+# database of iqc_eco, which comes after it.
+$(PF_RESULTS)/7_3_scan.odb: $(PF_RESULTS)/7_2_place.odb $(ECO_RESULTS)/6_final.odb eco/pairfreeze/scan.tcl
 	IQC_PF_START=$< IQC_PF_RESULT=$@.tmp IQC_PF_REPORT=$(PF_REPORTS)/scan.txt \
 	  IQC_PF_CHAINS=$(RESULTS)/scan_chains.json IQC_PF_CHAINS_OUT=$(PF_RESULTS)/scan_chains.json \
 	  IQC_PF_TOUCHED=$(PF_REPORTS)/touched_scan.txt IQC_PF_REMOVED=$(PF_REPORTS)/removed_scan.txt \
