@@ -107,6 +107,55 @@ the patched RTL caught. The patched AHB unit test
 patched RTL with all six seeds, from 17,377 to 17,389 checks each with
 none failed (working tree of commit d06d116).
 
+The loop and pairing unit tests have their own patches
+(``eco/pairfreeze/loop_unit.patch`` and ``eco/pairfreeze/pairing_unit.patch``),
+and ``make pairfreeze-unit`` runs them with the AHB unit test on a patched
+copy. Every released check runs on the patched RTL with the mask at zero, with
+the same stimulus and the same counts as on the released RTL. The new checks
+hold pairs 2, 17, 20 and 21 throughout with host loads into them, change
+every free bit at each block start under sustained input (pairs 0, 1 and 31
+held and freed ten to thirteen times each), read the held weights after a
+compute reset, check every host grant while a held pair is in its
+write-back cycle, and check that the pairing side holds the block's mask
+from pair 0's issue to the next while the register changes every cycle. The
+run of commit 5fdb3e3's working tree with the two patches passed in 72 s::
+
+    mask: pairs [2, 17, 20, 21] held throughout with 38 host loads, 792 held pair visits in adapting blocks, 24 host writes in a held pair's write-back cycle, 45 held weights read after the compute reset
+    LOOP UNIT PASS
+    pairing mask sustained: 384 pairs compared, block mask of 12 blocks held over 392 cycles, 0 failures
+    FRONT UNIT PASS
+    seed 1: 17382 passed, 0 failed
+
+Each new check was run on throwaway mutants of the patched RTL and failed on
+each of them:
+
+======================================== =========================================================================
+Mutant                                   First failing line
+======================================== =========================================================================
+bit selected in cycle 0 (issue index)    ``write-back in cycle 243: got (0, 1, 1), expected None`` (46 failures)
+bit selected a cycle ahead (P1)          ``write-back in cycle 211: got (1, 1, 1), expected None`` (98)
+bit selected in cycle 2                  ``write-back in cycle 308: got None, expected (31, 1, 1)`` (49)
+gate at the macro pin alone              ``held bin 8 read (29091, -29973) after the compute reset, expected zero`` (199)
+bit read at write-back, not carried      ``write-back in cycle 234: got None, expected (24, 1, 1)`` (419)
+host grant sees the held write           ``write 74 of bin 47 started in cycle 271 granted in cycle 274, expected 273`` (5)
+written flags set by a held write        ``held bin 8 read (29091, -29973) after the compute reset, expected zero`` (193)
+lane b not held                          ``held bin 43 read (229, 31697), its last host load was (-10119, 32216)`` (1522)
+mask sampled at every pair               ``block mask 2978240001 in cycle 39, expected 337062409 sampled at the pair 0 issue`` (45)
+mask taken from a second stage           ``block mask 2900050457 in cycle 38, expected 0`` (49)
+======================================== =========================================================================
+
+The released loop and pairing tests, unpatched, also build and pass on the
+patched RTL under Verilator, which ties the missing mask inputs to zero, so
+that pass says nothing about the mask. Under Icarus the released loop test
+fails on the floating mask (2,737 failures).
+
+The ECO was run a second time from an empty level folder, from synthesis to
+GDS, on the same database of ``iqc_eco`` (run pairfreeze-rebuild, commit
+5fdb3e3, 32 min 53 s beside the release run). Every stage database, the
+netlists, the cones, the chain description, the fill list and the
+floorplan came out byte for byte equal to those of run pairfreeze-2, and
+the frozen exceptions equal to ``signoff/iqc_pairfreeze_frozen.toml``.
+
 Before and after
 ----------------
 
@@ -167,9 +216,13 @@ Not checked
   their sites under their names.
 * The changed points rest on the comparison of the two synthesized
   netlists, and the equivalence of the routed layout with the level's
-  netlist on the sign-off's equiv check. The loop and pairing unit tests
-  were not run on the patched RTL, since they instantiate the changed
-  modules without the new ports.
+  netlist on the sign-off's equiv check.
+* The loop unit test assumes the pairing side's timing of the block mask,
+  and the pairing test checks that timing on its own, so the path through
+  both modules and the AHB crossing rests on the patched testbench. The
+  loop test's released coverage guards are tuned to seed 1: seeds 2 and 4
+  fail a guard (``no host read granted at boundary offsets [1]``) on the
+  patched RTL, and seed 2 fails the same guard on the released RTL.
 * The drop on VSS with the array centred reads 2.00% (1.996%), at the
   block's 2.0% share with no margin, against 1.99% on ``iqc_eco``.
 * Hold at FF keeps 4.8 ps, on a scan input of the block sample behind a new

@@ -62,3 +62,6 @@ pairfreeze-dev3,bdf6a06,sign-off (iqc_pairfreeze),3.1,0.0,6.1,0,0,,,cones sized 
 pairfreeze-1,e430bdb,sign-off (iqc_pairfreeze),1.7,0.0,6.9,0,0,8363.1,62393,make pairfreeze from the changed points on with the stages of e430bdb (frozen exceptions 30831e9) and signoff run --record: SIGNOFF FAIL with 28 checks passed and clocks failed (68.8 ps clock-pin slew at TT against 60 ps on two compute copies of the mask whose nearest leaves with room lay up to 47 um away); equiv rtl frozen (1059 removed start cells allowed; 2187 cells added 106 resized 0 moved 5542 nets rerouted) gatesim 24 of 24 bench 16 of 16 coverage 99.4% and 99.1% mutants 100% drc lvs routing ir 2.00% power 100.37 mW; own checks pass: utilization 52.45% insertion 313.0 ps skew 54.9 ps port arrival -1.3 ps SS and -1.2 ps FF against iqc_eco RVT 90.6% SLVT 0.29% leakage 16.13 uW against 15.26 uW scan shift through 16 chains (427 and 428 and 207) floorplan and scan check and four-state reset check
 pairfreeze-2,749ad95,sign-off (iqc_pairfreeze),2.1,0.0,4.8,0,0,8366.0,62410,make pairfreeze from the clock stage on with new flops of a port's tree on clones of the nearest leaf buffer (8 on hclk and 8 on clk) and the block sample on 4 new clones of its clock gate; routed ECO -9.6 ps setup and -0.5 ps hold then 4 hold buffers and 101 threshold swaps and a second route and 12 more swaps; signoff run --record: SIGNOFF PASS with 29 checks (equiv rtl frozen with 1059 removed start cells allowed and 2204 added 112 resized 0 moved 5586 nets rerouted; gatesim 24 of 24; bench 16 of 16; coverage 99.4% and 99.1%; mutants 100%; clock-pin slew 58.4 ps at TT; drc lvs routing; ir 1.88% VDD and 2.00% VSS; power 100.37 mW); own checks pass: utilization 52.45% insertion 318.6 ps skew 60.6 ps port arrival -1.5 ps SS and -1.2 ps FF against iqc_eco RVT 90.6% SLVT 0.3% leakage 16.17 uW against 15.26 uW scan shift through 16 chains floorplan and scan check and four-state reset check
 ci-pairfreeze,fc51545,CI,,,,,,,,.ci/run on a clean clone with an empty HOME: 19 steps passed in about 11 minutes; the new steps are the patched copies (2 s) the level's lock design bench coverage and mutants on them (149 s) its synthesis (151 s) and the early run on its netlist (63 s)
+release-1.4a,102fb78,release (all levels),,,,,,,,make -j3 signoff SIGNOFF_FLAGS=--release from a clean clone into an empty build folder stopped after 2.5 minutes: no rule for the released chain description that the per-pair freeze's scan stage named (written by the released global placement as a side product); the stage now depends on the routed database of iqc_eco and the release is run again from empty
+pairfreeze-rebuild,5fdb3e3,route (iqc_pairfreeze),2.1,0.0,4.8,0,0,,62410,make pairfreeze from an empty level folder on the database of iqc_eco in the working build (32 min 53 s beside run release-1.4): every stage database (7_1 to 7_8 and fill) the netlists the cones the chain description the start fill list and the utilization floorplan byte for byte equal to run pairfreeze-2; 6_final odb v spef and gds digests equal; frozen exceptions equal to signoff/iqc_pairfreeze_frozen.toml
+pairfreeze-unit,5fdb3e3,unit tests (iqc_pairfreeze),,,,,,,,make pairfreeze-unit with the loop and pairing unit-test patches: loop unit test on Verilator and Icarus and the pairing and polyphase unit tests pass on the patched RTL (released checks with the mask at zero unchanged; held pairs 2 17 20 21 with 38 host loads; pairs 0 1 and 31 held and freed 10 to 13 times at sustained block starts; 45 held weights read zero after a compute reset) and the patched AHB unit test passes with six seeds; 72 s; ten throwaway mutants of the patched RTL each fail a new check

@@ -231,6 +231,35 @@ pairfreeze-checks: $(PF_RESULTS)/6_final.odb $(PF_RESULTS)/2_floorplan.odb $(ECO
 	bash scripts/own_xcheck.sh $(PF_RESULTS)/6_final.v build/own/xcheck_pairfreeze || status=1; \
 	exit $$status
 
+# UNIT TESTS
+# The unit tests of the changed modules run on the patched copy. The loop and
+# pairing tests get their own patches and their own copy, so that a change to
+# them reruns no ECO stage. The runners find the model and the cell models
+# from their own root, so those files are copied beside them.
+PF_UNIT = build/pairfreeze/unit
+PF_UNIT_PATCHES = eco/pairfreeze/rtl.patch eco/pairfreeze/loop_unit.patch eco/pairfreeze/pairing_unit.patch
+PF_UNIT_COPIED = $(patsubst $(CURDIR)/%,%,$(RTL_FILES)) tests/unit/loop/iqc_loop_tb.sv tests/unit/loop/run_loop_test.py \
+  tests/unit/front/iqc_pairing_tb.sv tests/unit/front/iqc_front_tb.sv tests/unit/front/run_front_test.py \
+  model/iqc_model.py model/coefficients.py macros/fakeregfile_32x46.sv tests/models/ICGx1_ASAP7_75t_R.v
+
+.PHONY: pairfreeze-unit
+pairfreeze-unit: $(PF_SOURCE)/applied
+	rm -rf $(PF_UNIT)
+	mkdir -p $(PF_UNIT)
+	cp --parents $(PF_UNIT_COPIED) $(PF_UNIT)/
+	for patch in $(PF_UNIT_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -F0 -d $(PF_UNIT) < $$patch || exit 1; \
+	done
+	status=0; \
+	python3 $(PF_UNIT)/tests/unit/loop/run_loop_test.py --rtl $(PF_UNIT)/rtl --build $(PF_UNIT)/build/loop \
+	  || status=1; \
+	python3 $(PF_UNIT)/tests/unit/loop/run_loop_test.py --simulator icarus --rtl $(PF_UNIT)/rtl \
+	  --build $(PF_UNIT)/build/loop_icarus || status=1; \
+	python3 $(PF_UNIT)/tests/unit/front/run_front_test.py --rtl $(PF_UNIT)/rtl --build $(PF_UNIT)/build/front \
+	  || status=1; \
+	sh $(PF_SOURCE)/tests/unit/ahb/run.sh || status=1; \
+	exit $$status
+
 # LAYOUT PICTURE
 # The routed ECO with its cells in red over the start layout in grey.
 PF_ADDED_LISTS = $(addprefix $(PF_REPORTS)/,added_place.txt added_scan.txt added_clock.txt added_repair.txt)

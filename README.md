@@ -261,7 +261,8 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `compact-hold-eco`, `compact-checks`), `make fast` (and its stages
 `fast-synth` to `fast-gds`, `fast-congestion`, `fast-checks`), `make pairfreeze` (and
 `pairfreeze-source`, `pairfreeze-synth`, `pairfreeze-points`,
-`pairfreeze-checks`, `pairfreeze-frozen`), `make bumps` (regenerates the feed
+`pairfreeze-checks`, `pairfreeze-frozen`, and `pairfreeze-unit`, the
+AHB, loop and pairing unit tests on the patched copy), `make bumps` (regenerates the feed
 points of each outline, centred and shifted), `make ir-shifted` (the drop
 of `iqc`, `iqc_fast` and `iqc_pairfreeze` with the array shifted), `make views`, `make model` (reference
 model self checks), `make coefficients` (regenerates
