@@ -153,19 +153,21 @@ include eco/pairfreeze/pairfreeze.mk
 # scripts run on each level, every level is compared with the digests of the
 # release that declared it, and the hand-off views are written and read back. Every check runs, and the target fails
 # at the end if any of them failed.
-# SIGNOFF_FLAGS=--release applies the release bars to the four runs.
+# SIGNOFF_FLAGS=--release applies the release bars to the five runs.
 SIGNOFF_FLAGS =
 RELEASED_FILES = base/1_2_yosys.v base/6_final.odb base/6_final.v base/6_final.spef base/6_final.gds \
   eco/6_final.odb eco/6_final.v eco/6_final.spef eco/6_final.gds
 COMPACT_RELEASED_FILES = compact/6_final.odb compact/6_final.v compact/6_final.spef compact/6_final.gds
 FAST_RELEASED_FILES = fast/1_2_yosys.v fast/6_final.odb fast/6_final.v fast/6_final.spef fast/6_final.gds
+PF_RELEASED_FILES = pairfreeze/1_2_yosys.v pairfreeze/6_final.odb pairfreeze/6_final.v pairfreeze/6_final.spef \
+  pairfreeze/6_final.gds
 
 # FREE SPACE
 # A whole run of make signoff writes about SIGNOFF_WRITES_GB into the build
 # folder (see the README), and run release-1.2 broke on a full disk. The run
 # stops before any stage where the build folder's disk has less than twice
 # that free, to leave room for the flow's temporary files.
-SIGNOFF_WRITES_GB = 19
+SIGNOFF_WRITES_GB = 20
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 FREE_GB := $(shell mkdir -p build/ && df --output=avail -BG build/ | tail -1 | tr -dc 0-9)
 ifneq ($(shell test "$(FREE_GB)" -ge $$((2 * $(SIGNOFF_WRITES_GB))) && echo enough),enough)
@@ -212,6 +214,8 @@ signoff: $(FAST_RESULTS)/6_final.gds $(FAST_REPORTS)/route_timing.txt $(FAST_REP
 	  --compare runs/release_1.1_digests.txt $(COMPACT_RELEASED_FILES) || status=1; \
 	python3 scripts/release_digest.py --results $(FLOW_BUILD)/results/asap7/iqc \
 	  --compare runs/release_1.2_digests.txt $(FAST_RELEASED_FILES) || status=1; \
+	python3 scripts/release_digest.py --results $(FLOW_BUILD)/results/asap7/iqc \
+	  --compare runs/release_1.4_digests.txt $(PF_RELEASED_FILES) || status=1; \
 	$(MAKE) --no-print-directory -j4 views || status=1; \
 	bash scripts/own_faults.sh views digest netlist arrival pins || status=1; \
 	exit $$status

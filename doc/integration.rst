@@ -966,7 +966,8 @@ chain lengths change, and the chain description is the level's own
 The chip balances its ``clk`` tree to the mean arrival at the block's port
 registers, so the level must present the figure of ``iqc_eco``. The own
 measurement times both levels in one run, one corner a session (run
-pairfreeze-2 unless a row names another run).
+pairfreeze-2 unless a row names another run). Run release-1.4 rebuilt the
+level byte for byte and gave the same figures.
 
 .. list-table::
    :header-rows: 1

@@ -7,6 +7,12 @@ The per-pair freeze is a functional ECO on the routed database of
 pairfreeze-2, which built every stage from the changed points on with the
 stages of commit 749ad95, unless a line names an earlier run. The earlier
 runs (pairfreeze-dev1 to dev3 and pairfreeze-1) are in ``runs/runs.csv``.
+Run release-1.4 built the level again from an empty build folder, in a
+clean clone of commit 5fdb3e3, and its databases, netlists, SPEF and GDS came
+out byte for byte equal to those of run pairfreeze-2 (the GDS and SPEF
+dates aside). Its sign-off with the release bars ended in SIGNOFF PASS with
+30 checks and the same figures (``runs/release_1.4_signoff.txt``), and its
+digests are kept as those of release 1.4 (``runs/release_1.4_digests.txt``).
 
 Stages
 ------
@@ -227,6 +233,3 @@ Not checked
   block's 2.0% share with no margin, against 1.99% on ``iqc_eco``.
 * Hold at FF keeps 4.8 ps, on a scan input of the block sample behind a new
   clock gate clone, against 10.4 ps on ``iqc_eco``.
-* The per-pair freeze has no release run yet: it was built and signed off
-  once, from the changed points on, in the working build of the released
-  levels.

@@ -27,21 +27,28 @@ layout is in `runs/compact_route.png` and the faster grade's in
 
 ## Status
 
-**Release 1.3** is declared at commit 24691b9. Run release-1.3 (`make -j3
+**Release 1.4** is declared at commit 5fdb3e3. Run release-1.4 (`make -j3
 signoff SIGNOFF_FLAGS=--release`, once, in a clean clone of that commit
-beside the locked limits, from an empty build folder, with exit status 0)
-built all four levels to GDS, and `iqc` (29 checks), `iqc_eco` (30),
-`iqc_compact` (29) and `iqc_fast` (29) ended in SIGNOFF PASS with the
-release bars. All four are signed off. In the same run the shifted-array
-runs showed the open drops listed below, the own scripts passed on every
-level, every level rebuilt equal to the digests of the release that
-declared it (1.0, 1.1 and 1.2), the views of the four levels read back with
-54 of 54 items each, and every bad input of the own scripts was caught
-(`runs/release_1.3_signoff.txt`, `runs/views_check.txt`). Before the run
-108 GB were free on the build folder's disk, and the run wrote 15 GB.
-Commits after 24691b9 add records and documents, and the per-pair freeze below, which leaves the four levels' RTL, settings and flow stages as released.
+beside the locked limits, from an empty build folder, 04:39 to 07:51 UTC,
+exit status 0) built all five levels to GDS, and `iqc` (29 checks),
+`iqc_eco` (30), `iqc_compact` (29), `iqc_fast` (29) and `iqc_pairfreeze`
+(30) ended in SIGNOFF PASS with the release bars. All five are signed off.
+In the same run the shifted-array runs showed the open drops listed below,
+the own scripts passed on every level, the four released levels rebuilt
+equal to the digests of the release that declared them (1.0, 1.1 and 1.2),
+the views of the five levels read back with 54 of 54 items each, the LEF
+abstract of `iqc_pairfreeze` matched that of `iqc_eco` (216 pins and 286
+shapes), and every bad input of the own scripts was caught
+(`runs/release_1.4_signoff.txt`, `runs/views_check.txt`). The digests of
+`iqc_pairfreeze` are kept as those of release 1.4
+(`runs/release_1.4_digests.txt`), and `make signoff` compares them from now
+on. Before the run 80 GB were free on the build folder's disk, against the
+19 GB estimated for five levels, and the run wrote 20 GB. Commits after
+5fdb3e3 add records, documents and the unit tests of the patched RTL
+(`make pairfreeze-unit`), and leave every level's RTL, settings and flow
+stages as released.
 
-Release 1.3 corrects two faults of the testbench that the faster grade's
+Release 1.3 corrected two faults of the testbench that the faster grade's
 clock showed (design review, T1 and T2; `runs/testbench_period.rst`). The
 workload now counts block spacing in whole `clk` cycles, and the host case
 places each transfer by moving `hclk`, so that all 32 write and read
@@ -57,24 +64,29 @@ weights of each mirror pair whose bit is set, as a functional ECO on the
 routed database of `iqc_eco` (`eco/pairfreeze/`, `runs/pairfreeze.rst`).
 The RTL, testbench and AHB unit-test changes are patches that make applies
 to copies, so the released levels and their databases stay as released.
-Run pairfreeze-2 (the stages of commit 749ad95, built in the working build
-of the released levels from the changed points on) ended in SIGNOFF PASS
-with 29 checks, equivalence and the [frozen] table included (1,059 removed
-start cells listed, 2,204 cells added, none moved), and the own scripts
-passed (port registers clocked 1.5 ps and 1.2 ps earlier than on `iqc_eco`
-at SS and FF, limit 5 ps). The LEF abstract matches that of `iqc_eco` pin
-for pin and shape for shape (`views/compare_pins.py`: 216 pins and 286 shapes), and its views read back with 54 of 54 items. With the bump array half a pitch east the drop is 2.67% VDD and 2.50% VSS, over the 2.0% share as on `iqc` (open), and north 1.68% and 1.47%. The level has
-no release yet: release 1.4, one `make signoff` of all five levels from a
-clean clone, is open.
+Run release-1.4 built the level from an empty build folder byte for byte
+equal to run pairfreeze-2, the first build of the stages of commit 749ad95,
+and ended in SIGNOFF PASS with 30 checks, equivalence and the [frozen]
+table included (1,059 removed start cells listed, 2,204 cells added, none
+moved). The own scripts passed (port registers clocked 1.5 ps and 1.2 ps
+earlier than on `iqc_eco` at SS and FF, limit 5 ps). The LEF abstract
+matches that of `iqc_eco` pin for pin and shape for shape
+(`views/compare_pins.py`: 216 pins and 286 shapes), and its views read back
+with 54 of 54 items. With the bump array half a pitch east the drop is
+2.67% VDD and 2.50% VSS, over the 2.0% share as on `iqc` (open), and north
+1.68% and 1.47%. The loop, pairing and AHB unit tests pass on the patched
+RTL (`make pairfreeze-unit`, run pairfreeze-unit).
 
-Earlier releases: **1.2** (commit cfa5408, runs release-1.2 and
+Earlier releases: **1.3** (commit 24691b9, run release-1.3,
+`runs/release_1.3_signoff.txt`) corrected the testbench and signed off the
+four levels from a clean clone. **1.2** (commit cfa5408, runs release-1.2 and
 release-1.2b, `runs/release_1.2_signoff.txt`) added `iqc_fast` with its
 testbench runs open, and its record was completed by commands outside
 `make signoff`. **1.1** (commit 02999dc, run release-1.1b) added
 `iqc_compact`. **1.0** (commit 05cb1cf, run release-1.0) released `iqc` and
 `iqc_eco`. The digests of each release's databases, netlists, SPEF and GDS
-are kept in `runs/release_1.0_digests.txt`, `runs/release_1.1_digests.txt`
-and `runs/release_1.2_digests.txt`.
+are kept in `runs/release_1.0_digests.txt`, `runs/release_1.1_digests.txt`,
+`runs/release_1.2_digests.txt` and `runs/release_1.4_digests.txt`.
 
 Open items (`signoff/pending`):
 
@@ -85,10 +97,8 @@ Open items (`signoff/pending`):
   released outline, a row of pads comes over the macro row and the drop
   falls to 1.68% and 1.47% (`iqc_fast` 1.56% and 1.38%). The integration
   notes ask for the array centred in x on each instance (run release-1.3).
-  `iqc_pairfreeze` reads 2.67% and 2.50% east (run pairfreeze-2), as `iqc`.
-- Release 1.4: the per-pair freeze is built and signed off once (run
-  pairfreeze-2) but has not been through a release run of all five levels
-  from a clean clone, so it has no release digests.
+  `iqc_pairfreeze` reads 2.67% and 2.50% east (runs pairfreeze-2 and
+  release-1.4), as `iqc`.
 - The faster grade's placement gate: placed timing with LVT and RVT only
   reads -77.4 ps against 42 ps. Three repairs without SLVT missed it, and
   the one that met it used SLVT. Setup is closed after the tree and by the
@@ -143,6 +153,8 @@ eco-signoff, of `iqc_compact` from compact-signoff, of `iqc_fast` from
 fast-2 and fast-2-record, and of `iqc_pairfreeze` from pairfreeze-2; the testbench, coverage, mutants and shifted-array
 rows and the power of `iqc_eco` come from run release-1.3, which gave the
 same setup, hold, centred drop, power and own-script figures as those runs.
+Run release-1.4 rebuilt all five levels byte for byte and gave the same
+figures again.
 A row that names another run takes its figures from that run. Limits of
 these figures, as the sign-off command and our scripts state them: the DRC
 deck runs on 40 of the die's 200 windows a draw; IR drop is static, with
@@ -232,26 +244,25 @@ shift simulation `scripts/own_scan_shift.py` on each netlist, the target
 measurements `scripts/own_measure.tcl` with each level's utilization
 target, the threshold shares, the grade's port-register arrival against the
 released level, and `scripts/own_leakage.tcl`). It then compares every
-level with the digests of the release that declared it (1.0, 1.1 and 1.2)
+level with the digests of the release that declared it (1.0, 1.1, 1.2 and 1.4)
 (`scripts/release_digest.py`, which leaves out the dates that the GDS and
-SPEF writers stamp), and builds and reads back the views of the four
+SPEF writers stamp), and builds and reads back the views of the five
 levels. `make signoff SIGNOFF_FLAGS=--release` applies the release bars to
-the five runs. The per-pair freeze has no release digests yet. Run it as `make -j3 signoff`, so that the levels' layouts are
+the five runs. Run it as `make -j3 signoff`, so that the levels' layouts are
 built side by side.
 
-A whole `make signoff` of the four released levels wrote about 15 GB into
-the build folder (run release-1.3, measured at its end, with 108 GB free
-before it). The per-pair freeze adds about 3.4 GB, measured in the working
-build of run pairfreeze-2: 1.6 GB of stage databases, 0.37 GB for its
-sign-off folder (the size of `iqc_eco`'s), 1.2 GB for its two
-shifted-array runs and 0.17 GB of views. `SIGNOFF_WRITES_GB` is therefore
-19 GB until a five-level run is measured, and the build folder's disk had
-84 GB free after run pairfreeze-2. Before that
-run we estimated 11 GB from the build folder of run release-1.2 (9.0 GB)
+A whole `make signoff` of the five levels wrote 20 GB into the build
+folder (run release-1.4, measured at its end, with 80 GB free before it), so
+`SIGNOFF_WRITES_GB` is 20 GB. Before that run we estimated 19 GB: 15 GB
+measured for the four released levels in run release-1.3 and 3.4 GB for
+the per-pair freeze, measured in the working build of run pairfreeze-2
+(1.6 GB of stage databases, 0.37 GB for its sign-off folder, 1.2 GB for
+its two shifted-array runs and 0.17 GB of views). Before run release-1.3
+we estimated 11 GB from the build folder of run release-1.2 (9.0 GB)
 and the four shifted-array runs added since (about 0.55 GB each), and the
 sign-off folders came out larger. Run release-1.2 failed on a full disk, so
 `make signoff` now stops before any stage unless the build folder's disk
-has twice `SIGNOFF_WRITES_GB` (19 GB) free. Given an impossible need
+has twice `SIGNOFF_WRITES_GB` (20 GB) free. Given an impossible need
 (`SIGNOFF_WRITES_GB=100000`) it stopped at once with `Only 109 GB free under
 build/, and make signoff needs 100000 GB twice over`.
 
