@@ -249,7 +249,8 @@ level with the digests of the release that declared it (1.0, 1.1, 1.2 and 1.4)
 SPEF writers stamp), and builds and reads back the views of the five
 levels. `make signoff SIGNOFF_FLAGS=--release` applies the release bars to
 the five runs. Run it as `make -j3 signoff`, so that the levels' layouts are
-built side by side.
+built side by side. Note that `make -n signoff` is not a dry run: the
+recipe calls make again, so GNU make runs it, sign-off runs included.
 
 A whole `make signoff` of the five levels wrote 20 GB into the build
 folder (run release-1.4, measured at its end, with 80 GB free before it), so
