@@ -200,6 +200,7 @@ signoff: $(FAST_RESULTS)/6_final.gds $(FAST_REPORTS)/route_timing.txt $(FAST_REP
 	wait $$pairfreeze_run || status=1; \
 	cat build/own/signoff_iqc_pairfreeze.log; \
 	bash scripts/own_xcheck.sh || status=1; \
+	bash scripts/own_xcheck.sh $(RESULTS)/6_final.v build/own/xcheck_iqc || status=1; \
 	python3 scripts/own_scan_shift.py $(RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.json || status=1; \
 	python3 scripts/own_scan_shift.py $(ECO_RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.json \
 	  --build build/own/scan_eco || status=1; \

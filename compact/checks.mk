@@ -28,7 +28,8 @@ bumps-compact: $(COMPACT_RESULTS)/2_floorplan.odb
 # OWN CHECKS
 # Starting utilization against the derivative's 65%, threshold shares with
 # the RVT floor and the clock tree on the routed layout, standard-cell
-# leakage at TT, and the scan chains shifted through the final netlist.
+# leakage at TT, the scan chains shifted through the final netlist, and
+# that netlist after reset in four-state simulation.
 compact-checks: $(COMPACT_RESULTS)/6_final.odb
 	status=0; \
 	IQC_ODB=$(COMPACT_RESULTS)/6_final.odb IQC_FLOORPLAN_ODB=$(COMPACT_RESULTS)/2_floorplan.odb \
@@ -39,6 +40,7 @@ compact-checks: $(COMPACT_RESULTS)/6_final.odb
 	  openroad -exit -no_splash scripts/own_leakage.tcl || status=1; \
 	python3 scripts/own_scan_shift.py $(COMPACT_RESULTS)/6_final.v --chains $(COMPACT_RESULTS)/scan_chains.json \
 	  --build build/own/scan_compact || status=1; \
+	bash scripts/own_xcheck.sh $(COMPACT_RESULTS)/6_final.v build/own/xcheck_compact || status=1; \
 	exit $$status
 
 # SHIFTED BUMP ARRAYS

@@ -35,7 +35,8 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 
 # ECO TARGETS
 # Shares by threshold on the ECO database (the own measurements with the RVT
-# floor), and standard-cell leakage at TT before and after the swap.
+# floor), standard-cell leakage at TT before and after the swap, and the
+# routed netlist after reset in four-state simulation.
 eco-checks: $(ECO_RESULTS)/6_final.odb
 	status=0; \
 	IQC_ODB=$(ECO_RESULTS)/6_final.odb IQC_FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb IQC_ECO=1 \
@@ -44,6 +45,7 @@ eco-checks: $(ECO_RESULTS)/6_final.odb
 	IQC_BEFORE_ODB=$(RESULTS)/6_final.odb IQC_AFTER_ODB=$(ECO_RESULTS)/6_final.odb \
 	  IQC_SPEF=$(ECO_RESULTS)/6_final.spef IQC_REPORT=$(ECO_REPORTS)/own_leakage.txt \
 	  openroad -exit -no_splash scripts/own_leakage.tcl || status=1; \
+	bash scripts/own_xcheck.sh $(ECO_RESULTS)/6_final.v build/own/xcheck_eco || status=1; \
 	exit $$status
 
 # The ECO's sign-off run, then its own targets.
