@@ -376,10 +376,15 @@ since it is timed as an AHB-Lite input.
        A sample word is accepted from edge 5, or from edge 6 when the
        synchronizer takes one more edge. WCMD is refused until STATUS
        compute ready reads 1, which it does from the second ``hclk`` edge
-       after ``clk`` edge 4. A WCMD whose address phase ends at the third
+       after ``clk`` edge 4: a STATUS read whose address phase ends at that
+       edge or later returns 1. A WCMD whose address phase ends at the third
        ``hclk`` edge after ``clk`` edge 4 is therefore the first that can
-       be taken. Either synchronizer can add one edge of its clock.
-       Other AHB-Lite transfers continue through ``rst_n``.
+       be taken. After ``rst_n`` falls, counting the first ``clk`` edge at
+       which it reads low as edge 1, compute ready reads 0 from the second
+       ``hclk`` edge after ``clk`` edge 4. A WCMD whose address phase ends
+       at the third such edge or later gets ERROR, and an earlier one is a
+       command in flight at ``rst_n``. Either synchronizer can add one edge
+       of its clock. Other AHB-Lite transfers continue through ``rst_n``.
    * - ``hresetn``
      - 1 ``hclk`` cycle, and 3 ``hclk`` cycles at power-up while ``rst_n``
        is low

@@ -123,24 +123,30 @@ register at 0x14, which is an unused address there. Addresses 0x18 to 0xFC
 are unused on every level.
 
 All registers reset to zero on ``hresetn``. STATUS *weight busy* is the
-exception: it reads 1 for the first 3 ``hclk`` cycles after ``hresetn``, and
-longer while an acknowledge from before the reset returns to idle, and a WCMD
-in that time gets ERROR. Other addresses read as zero and
-ignore writes, with an OKAY response.
+exception. Counting the ``hclk`` edges at which ``hresetn`` reads high, a
+STATUS read whose address phase ends at the first or second such edge
+returns weight busy 1, and a WCMD whose address phase ends at any of the
+first three gets ERROR. Weight busy stays high longer while an acknowledge
+from before the reset returns to idle, and a WCMD in that time gets ERROR
+too. Other addresses read as zero and ignore writes, with an OKAY response.
 
 * CTRL. enable = 0 passes bins unchanged and stops adaptation. freeze = 1
   keeps the weights but stops adaptation. Each weight moves by
   ``c 2^-s`` per block (see the specification).
 * STATUS. *compute ready* is the compute domain's reset state, synchronized
   to ``hclk``. *control pending* is high from a CTRL write, a FREEZE write
-  or a reset of either domain until the compute side has taken the word.
+  or a reset of either domain until the compute side has taken the word:
+  for ``hresetn`` from the first ``hclk`` edge at which it reads low, and for
+  ``rst_n`` from the ``hclk`` edge after *compute ready* falls.
   *weight busy* is high from a WCMD write until its command is complete and
   the handshake has returned to idle.
 * WCMD. Writing it starts a read or write of weight ``bin``. Counting the
   first ``clk`` edge after the end of the WCMD data phase as edge 1, the
-  command can be granted first at edge 5 (one edge later when a synchronizer
-  takes the extra edge), and waits from there for a free port. A write command
-  stores WDATA. A read command loads WREAD when it completes. The host polls
+  command is granted at edge 5 at the earliest and at edge 12 at the latest
+  (each one edge later when a synchronizer takes the extra edge), and waits
+  in between for a free port. A write command stores WDATA as it is at the
+  WCMD write; a later WDATA write does not change the command. A read command
+  loads WREAD when it completes. The host polls
   STATUS until *weight busy* is low. A WCMD write while *weight busy* is high
   or *compute ready* is low gets an ERROR response and starts nothing.
 * FREEZE, on ``iqc_pairfreeze``. Bit p = 1 holds both weights of pair p
@@ -173,7 +179,7 @@ AHB-Lite transfers
 
 A transfer is taken in its address phase when ``hsel``, ``hready`` and
 ``htrans[1]`` are all high. IDLE and BUSY transfers, and cycles with
-``hready`` low, get a zero-wait OKAY and change nothing. A taken transfer
+``hsel`` or ``hready`` low, get a zero-wait OKAY and change nothing. A taken transfer
 completes with no wait state, except:
 
 * ``hsize`` other than 2, or ``haddr[1:0]`` other than 0: ERROR.
@@ -195,7 +201,9 @@ Host write and a loop update of one weight   The host's value stands. The loop's
 Host read and the write-back of that weight  The read waits to the next free cycle and
 in one cycle                                 returns the written value.
 Host read or write and loop traffic on other The access waits for a free port of its bank,
-words                                        at most 8 ``clk`` cycles in a burst.
+words                                        and is granted at edge 12 at the latest,
+                                             counted as for WCMD (Registers), or edge 13
+                                             when a synchronizer takes the extra edge.
 CTRL write and a block boundary              The word applies to whole blocks, from the
                                              first block whose pair 0 is read after the
                                              compute side takes it. With no send in
@@ -206,7 +214,9 @@ CTRL write and a block boundary              The word applies to whole blocks, f
                                              earlier keeps the old word, one read at edge
                                              4 or later has the new word, and one read at
                                              edge 3 has either, as the synchronizer
-                                             resolves.
+                                             resolves. A block whose pair 0 is read at
+                                             edge N has ``out_first`` high in the
+                                             ``clk`` cycle that ends with edge N + 7.
 Several CTRL writes before the word is taken A word whose send has started is delivered,
                                              then the last value written. No block uses a
                                              mix of two words.
@@ -264,6 +274,10 @@ Reset                     Effect
                           memory history and every weight read as zero, and the compute
                           side's control word is zero (enable = 0) until the fabric
                           sends CTRL again, which it does unasked. AHB registers keep their values.
+                          Counting the first ``clk`` edge at which ``rst_n`` reads low as
+                          edge 1, pairs continue unchanged up to the cycle that ends with
+                          edge 5, and ``out_valid`` is low after edge 5 (one edge later
+                          when the synchronizer takes one more edge).
 ``hresetn`` alone         AHB registers go to zero, and the fabric then sends CTRL = 0,
                           which takes effect at the next block boundary. Data and
                           weights are kept.
@@ -302,3 +316,16 @@ in functional mode (4 times at the rated clocks). Scan shift runs both clocks
 at 10 ns and does not use the crossings. While ``hresetn`` is low, the
 slave answers OKAY with ``hreadyout`` high and takes no transfer. While the
 compute domain is in reset, samples are not accepted and WCMD is refused.
+
+With ``clk`` at least 2.2 times as fast as ``hclk``, and with every
+synchronizer taking its extra edge, the handshakes take at most:
+
+* WCMD, from the end of its data phase until STATUS *weight busy* reads 0:
+  7 ``hclk`` cycles and 20 ``clk`` cycles (48 ns at the rated clocks).
+* CTRL or FREEZE write with no send in flight, from the end of its data
+  phase until *control pending* reads 0: 5 ``hclk`` cycles and 4 ``clk``
+  cycles (24 ns at the rated clocks).
+* Weight command in flight at ``rst_n``, from the end of the compute reset
+  until it is performed: 11 ``clk`` cycles. Counting the first ``clk`` edge
+  at which ``rst_n`` reads high as edge 1, it is granted at edge 9, or at
+  edge 11 when both synchronizers take the extra edge.

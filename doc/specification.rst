@@ -69,9 +69,11 @@ the segments swaps tap t with tap TAPS - 1 - t and every tap adds in phase
 there. Tests of the coefficient order therefore use tones a quarter spacing
 off centre.
 
-The filter's gain per branch is about 16 for a DC input, and the FFT adds a
-factor of 8 for a coherent tone. A single tone therefore saturates its bin
-above an amplitude of about 16 at the input. Wideband traffic spreads its
+With the built table (TAPS 2, coefficient sum 26,004), the DC gain of branch
+b, ``sum over t of h[63 - b + 64t] / 32``, runs from 9.4 to 16.0, with a mean
+of 12.7. The FFT sums the 64 branches and halves three times, so a tone at a
+subband centre gives 101.6 times its amplitude in its bin and saturates it
+above an amplitude of about 20 at the input. Wideband traffic spreads its
 power over the bins and can use the full 8-bit input range.
 
 FFT
@@ -147,6 +149,14 @@ updates its weights after use, with step exponent s:
 
 Each pair's update is written back before the pair's next use, so the model
 applies the updates of block m before block m + 1.
+
+Both weights of a pair 1 to 31 move by the same amount, so adaptation keeps
+their difference from the reset or the last host load, and settles where the
+pair's E[z_k z_m] is zero. It cancels the part of the image that bins k and
+64 - k have in common, such as that of a frequency-independent gain and phase
+imbalance. The part that differs between them, such as that of an I/Q time
+skew, stays until the host loads per-bin weights, whose difference adaptation
+then keeps.
 
 On the level ``iqc_pairfreeze`` a pair is not updated either in a block
 whose mask has the pair's bit set (see Per-pair freeze).
@@ -288,7 +298,9 @@ Host access takes a free port cycle (design review R2):
 The compute side starts a command in the cycle after its synchronized
 request rises (``host_start``), and the command can be granted from the next
 cycle on. The longest wait, from the ``host_start`` cycle to the grant, is 8
-cycles during sustained bursts. It occurs where the banks change their
+cycles during sustained bursts. With ``host_start`` in the cycle that ends with
+edge 4, counted as in the interface specification (Registers, WCMD), the grant
+comes at edge 12 at the latest. It occurs where the banks change their
 pattern across a block boundary, early in a burst for reads and where the
 write-back passes from pair 31 to pair 0 for writes. The
 command is done 1 cycle after a write's grant and 3 cycles after a read's.

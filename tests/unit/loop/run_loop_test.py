@@ -13,7 +13,7 @@ import iqc_model  # noqa: E402
 
 PAIRS = iqc_model.PAIRS
 BINS = iqc_model.BRANCHES
-WAIT_LIMIT = 8                  # interface specification, Concurrent requests
+WAIT_LIMIT = 8                  # specification, Weights
 BOUNDARY_SPAN = 12              # grant offsets around a block start that must all be seen
 
 RTL_FILES = [

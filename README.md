@@ -3,9 +3,13 @@
 Constance-IQC is the per-polarization digital-subcarrier I/Q imbalance
 corrector of a coherent DSP. A 64-branch polyphase filter bank and a 64-point
 FFT split the sample stream (two 8-bit complex samples per cycle) into 64
-subbands, a widely linear combiner cancels each subband's leakage from the
-conjugate of its mirror with cross weights that adapt by LMS, and the
-corrected bins leave two per cycle to the equalizers. An AHB-Lite slave holds
+subbands, a widely linear combiner adds to each subband the conjugate of its
+mirror through cross weights that adapt by LMS, and the corrected bins leave
+two per cycle to the equalizers. Adaptation cancels the part of the image
+that a subband and its mirror have in common, such as that of a
+frequency-independent gain and phase imbalance; the part that differs
+between them, such as that of an I/Q time skew, needs per-bin weights loaded
+by the host. An AHB-Lite slave holds
 control, status and indirect weight access. The block is hardened flat on
 ASAP7 at 1.0 GHz as the level `iqc`, with ten `fakeregfile_32x46` macros.
 Its leakage-recovery ECO is signed off as the level `iqc_eco`, the same
