@@ -396,7 +396,17 @@ since it is timed as an AHB-Lite input.
        returns to idle.
 
 The two resets may be released in either order. What each does alone is given
-in the interface specification, section Resets. A compute reset restarts block
+in the interface specification, section Resets.
+
+The project's four-state reset check (an Icarus simulation that starts from
+unknown state, applies both resets, runs samples, host commands and
+adaptation, and fails on an unknown ``out_valid``, ``out_first``,
+``hreadyout`` or ``hresp``) passed in run reset-netlists on the RTL and on
+the routed netlists of ``iqc``, ``iqc_eco``, ``iqc_compact``, ``iqc_fast``
+(at 833 ps) and ``iqc_pairfreeze``. On a netlist it leaves out ``scan_out``,
+whose chain-end flops no reset clears, and the weight read after
+adaptation, which gate-level unknowns in the FFT, whose delay lines have no
+reset, keep unknown although every two-state start gives the RTL's value. A compute reset restarts block
 counting, so a ``rst_n`` of one instance alone puts its blocks out of step
 with those of the other.
 

@@ -38,7 +38,8 @@ exit status 0) built all five levels to GDS, and `iqc` (29 checks),
 `iqc_eco` (30), `iqc_compact` (29), `iqc_fast` (29) and `iqc_pairfreeze`
 (30) ended in SIGNOFF PASS with the release bars. All five are signed off.
 In the same run the shifted-array runs showed the open drops listed below,
-the own scripts passed on every level, the four released levels rebuilt
+the own scripts passed (the four-state reset check then ran on the RTL and
+on the netlists of `iqc_fast` and `iqc_pairfreeze` only), the four released levels rebuilt
 equal to the digests of the release that declared them (1.0, 1.1 and 1.2),
 the views of the five levels read back with 54 of 54 items each, the LEF
 abstract of `iqc_pairfreeze` matched that of `iqc_eco` (216 pins and 286
@@ -48,9 +49,21 @@ shapes), and every bad input of the own scripts was caught
 (`runs/release_1.4_digests.txt`), and `make signoff` compares them from now
 on. Before the run 80 GB were free on the build folder's disk, against the
 19 GB estimated for five levels, and the run wrote 20 GB. Commits after
-5fdb3e3 add records, documents and the unit tests of the patched RTL
-(`make pairfreeze-unit`), and leave every level's RTL, settings and flow
-stages as released.
+5fdb3e3 add records, documents, the unit tests of the patched RTL
+(`make pairfreeze-unit`) and the four-state check on three more netlists,
+and leave every level's RTL, settings and flow stages as released.
+
+The four-state reset check runs in `make signoff` on the RTL and on the
+routed netlist of every level. Run reset-netlists (`make -j3 signoff
+SIGNOFF_FLAGS=--release`, once, in a clean clone of commit afee0d5 beside
+the locked limits, from an empty build folder, 15:58 to 18:51 UTC on
+2026-12-26, exit status 0) rebuilt all five levels equal to their release
+digests, signed them off again with the same checks (SIGNOFF PASS, 29, 30,
+29, 29 and 30) and figures, and passed the four-state check on the RTL and
+on the netlists of `iqc`, `iqc_eco`, `iqc_compact`, `iqc_fast` (at 833 ps)
+and `iqc_pairfreeze`: no control output unknown after reset on any of them
+(`runs/reset_netlists_signoff.txt`). Views, pins and the own scripts' bad
+inputs gave the results of run release-1.4.
 
 Release 1.3 corrected two faults of the testbench that the faster grade's
 clock showed (design review, T1 and T2; `runs/testbench_period.rst`). The
@@ -243,7 +256,8 @@ the routed database of `iqc_eco`), runs `signoff run` two levels at a time
 once ran out of the machine's 48 GB), the shifted-array IR runs of the
 derivative and of `iqc`, `iqc_fast` and `iqc_pairfreeze` (`make
 compact-ir-shifted ir-shifted`), and the project's own scripts on
-each level (the four-state reset check `scripts/own_xcheck.sh`, the scan
+each level (the four-state reset check `scripts/own_xcheck.sh` on the RTL
+and on each level's routed netlist, the scan
 shift simulation `scripts/own_scan_shift.py` on each netlist, the target
 measurements `scripts/own_measure.tcl` with each level's utilization
 target, the threshold shares, the grade's port-register arrival against the
