@@ -68,3 +68,4 @@ pairfreeze-unit,5fdb3e3,unit tests (iqc_pairfreeze),,,,,,,,make pairfreeze-unit 
 release-1.4,5fdb3e3,release (all levels),2.1,0.0,4.8,0,0,8366.0,62410,make -j3 signoff SIGNOFF_FLAGS=--release once from a clean clone beside the locked limits into an empty build folder with HOME empty (04:39 to 07:51 UTC; exit status 0; 80 GB free at the start; 20 GB written): SIGNOFF PASS for iqc (29) iqc_eco (30) iqc_compact (29) iqc_fast (29) and iqc_pairfreeze (30) with the release bars; the four released levels equal to the digests of releases 1.0 1.1 and 1.2; iqc_pairfreeze byte for byte equal to run pairfreeze-2 and its digests kept as release 1.4; own scripts pass on every level; views 54 of 54 on five levels; LEF pins of iqc_pairfreeze equal to iqc_eco (216 pins 286 shapes); shifted-array drops open as listed; figures in the row are those of iqc_pairfreeze
 ci-1.4,f3b48fb,CI,,,,,,,,.ci/run on a clean clone with an empty HOME after run release-1.4: 19 steps passed in about 10 minutes (level function checks 144 s; synthesis of the patched copy 145 s; early run 63 s)
 reset-netlists,afee0d5,sign-off (all levels),2.1,0.0,4.8,0,0,8366.0,62410,make -j3 signoff SIGNOFF_FLAGS=--release once from a clean clone beside the locked limits into an empty build folder with HOME empty (15:58 to 18:51 UTC; exit status 0; 120 GB free at the start; 20 GB written): SIGNOFF PASS for iqc (29) iqc_eco (30) iqc_compact (29) iqc_fast (29) and iqc_pairfreeze (30) with the release bars and the figures of run release-1.4; all five levels equal to their release digests (1.0 1.1 1.2 1.4); four-state reset check passed on the RTL and on the routed netlists of iqc iqc_eco iqc_compact iqc_fast (833 ps) and iqc_pairfreeze; views 54 of 54 on five levels equal to run release-1.4; pins 216/286 equal; every bad input caught; figures in the row are those of iqc_pairfreeze
+ci-reset-netlists,7d3c9ee,CI,,,,,,,,.ci/run on a clean clone with an empty HOME after run reset-netlists: 19 steps passed in 10 minutes
